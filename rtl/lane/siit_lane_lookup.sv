@@ -46,6 +46,19 @@ module siit_lane_lookup #(
   input  logic               oldest_release
 );
 
+  // Assertions wait until reset has been held for eight cycles, because a run from a random
+  // start state shifts random levels out of the reset synchronizers first
+  bit [2:0] reset_cycles = 3'd0;
+  bit       reset_applied = 1'b0;
+
+  always @(posedge clk)
+    if (rst_n !== 1'b0)
+      reset_cycles <= 3'd0;
+    else if (reset_cycles != 3'd7)
+      reset_cycles <= reset_cycles + 3'd1;
+    else
+      reset_applied <= 1'b1;
+
   localparam int SLOTS   = 8;
   localparam int SOURCES = 5;              // four bank buses and the cache
 
@@ -57,24 +70,18 @@ module siit_lane_lookup #(
   logic [15:0]        answer_mtu [SOURCES];
   logic [3:0]         bank_take;
 
+  // A response register is read only in the cycle after its take, under answer_valid, so it
+  // loads every cycle. The take comes from ports that arrive late in the cycle, and as an enable
+  // of 150 registers it missed setup by 50 ps.
   for (genvar b = 0; b < 4; b++) begin : g_bank
-    logic bank_clk;
-
     assign bank_take[b] = lkr_valid[b] & (lkr_lane[2*b +: 2] == lane);
-
-    siit_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (bank_take[b]),
-      .test_enable (scan_en),
-      .gated_clk   (bank_clk)
-    );
 
     logic [TAG_W-1:0] tag_q;
     logic             hit_q;
     logic [127:0]     addr_q;
     logic [15:0]      mtu_q;
 
-    always_ff @(posedge bank_clk) begin
+    always_ff @(posedge clk) begin
       tag_q  <= lkr_tag[TAG_W*b +: TAG_W];
       hit_q  <= lkr_hit[b];
       addr_q <= lkr_addr[128*b +: 128];
@@ -589,30 +596,30 @@ module siit_lane_lookup #(
     logic [2:0] answer_slot;
     assign answer_slot = answer_tag[k][3:1];
 
-    answer_to_waiting_request: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    answer_to_waiting_request: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_applied)
       answer_valid[k] |-> (answer_tag[k] < TAG_W'(2 * SLOTS)) && busy[answer_slot] &&
         (answer_tag[k][0] ? sent_dst[answer_slot] && !done_dst[answer_slot]
                           : sent_src[answer_slot] && !done_src[answer_slot]));
 
     for (genvar j = k + 1; j < SOURCES; j++) begin : g_pair
-      one_answer_per_request: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      one_answer_per_request: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_applied)
         !(answer_valid[k] && answer_valid[j] && answer_tag[k] == answer_tag[j]));
     end
   end
 
-  release_after_both_answers: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  release_after_both_answers: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_applied)
     oldest_release |-> oldest_complete);
 
-  first_into_free_slot: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  first_into_free_slot: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_applied)
     first_valid |-> !busy[alloc_ptr[2:0]] && slot_used < 4'(SLOTS));
 
-  source_request_first: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  source_request_first: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_applied)
     !pending |-> !issue_dst_now);
 
-  credits_in_order: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  credits_in_order: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_applied)
     (credits & ~{credits[6:0], 1'b1}) == 8'd0);
 
-  credit_not_overfilled: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  credit_not_overfilled: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_applied)
     credit_in |-> !credits_now[7] || pending_remote);
 
 endmodule

@@ -46,6 +46,19 @@ module siit_lane_records (
   output logic           end_len_fault
 );
 
+  // Assertions wait until reset has been held for eight cycles, because a run from a random
+  // start state shifts random levels out of the reset synchronizers first
+  bit [2:0] reset_cycles = 3'd0;
+  bit       reset_applied = 1'b0;
+
+  always @(posedge clk)
+    if (rst_n !== 1'b0)
+      reset_cycles <= 3'd0;
+    else if (reset_cycles != 3'd7)
+      reset_cycles <= reset_cycles + 3'd1;
+    else
+      reset_applied <= 1'b1;
+
   localparam int RECORDS = 64;
 
   logic [6:0]  alloc_ptr;
@@ -278,13 +291,13 @@ module siit_lane_records (
   end
 
   // ASSERTIONS
-  record_available: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  record_available: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_applied)
     first_valid |-> record_used < 7'(RECORDS));
 
-  end_after_start: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  end_after_start: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_applied)
     end_push |-> end_write_ptr != alloc_ptr);
 
-  store_from_waiting_datagram: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  store_from_waiting_datagram: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_applied)
     store |-> desc_ptr != alloc_ptr);
 
 endmodule

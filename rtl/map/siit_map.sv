@@ -69,6 +69,19 @@ module siit_map #(
   output logic [3:0]     evt_hit
 );
 
+  // Assertions wait until reset has been held for eight cycles, because a run from a random
+  // start state shifts random levels out of the reset synchronizers first
+  bit [2:0] reset_cycles = 3'd0;
+  bit       reset_applied = 1'b0;
+
+  always @(posedge core_clk)
+    if (rst_n !== 1'b0)
+      reset_cycles <= 3'd0;
+    else if (reset_cycles != 3'd7)
+      reset_cycles <= reset_cycles + 3'd1;
+    else
+      reset_applied <= 1'b1;
+
   // LANE FIFOS
   // Each unit below registers rst_n once, so the port drives a few flops and the reset
   // fan-out gets a cycle of its own.
@@ -306,11 +319,11 @@ module siit_map #(
 
   for (genvar n = 0; n < 4; n++) begin : g_answer_check
     for (genvar t = 0; t < TAGS; t++) begin : g_tag
-      a_tag_free: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
+      a_tag_free: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || !reset_applied)
         requested[n][t] |-> !outstanding[n][t] || answered[n][t]);
-      a_answer_expected: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
+      a_answer_expected: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || !reset_applied)
         answered[n][t] |-> outstanding[n][t] && !answered_twice[n][t]);
-      a_answer_in_time: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
+      a_answer_in_time: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || !reset_applied)
         age[n][t] < ANSWER_LIMIT);
     end
   end

@@ -43,6 +43,19 @@ module siit_map_bank #(
   output logic             evt_hit
 );
 
+  // Assertions wait until reset has been held for eight cycles, because a run from a random
+  // start state shifts random levels out of the reset synchronizers first
+  bit [2:0] reset_cycles = 3'd0;
+  bit       reset_applied = 1'b0;
+
+  always @(posedge clk)
+    if (reset_n !== 1'b0)
+      reset_cycles <= 3'd0;
+    else if (reset_cycles != 3'd7)
+      reset_cycles <= reset_cycles + 3'd1;
+    else
+      reset_applied <= 1'b1;
+
   // LOCAL RESET
   logic reset_n;
 
@@ -197,7 +210,7 @@ module siit_map_bank #(
   end
 
   // ASSERTIONS
-  a_one_stage: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  a_one_stage: assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_applied)
     $onehot0({access_lookup, access_host_read, access_host_write}));
 
 endmodule

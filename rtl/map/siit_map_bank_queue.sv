@@ -21,6 +21,19 @@ module siit_map_bank_queue #(
   input  logic                  head_pop
 );
 
+  // Assertions wait until reset has been held for eight cycles, because a run from a random
+  // start state shifts random levels out of the reset synchronizers first
+  bit [2:0] reset_cycles = 3'd0;
+  bit       reset_applied = 1'b0;
+
+  always @(posedge clk)
+    if (reset_n !== 1'b0)
+      reset_cycles <= 3'd0;
+    else if (reset_cycles != 3'd7)
+      reset_cycles <= reset_cycles + 3'd1;
+    else
+      reset_applied <= 1'b1;
+
   localparam int ENTRY_W = 32 + TAG_W + 2 + 8;
 
   // LOCAL RESET
@@ -183,16 +196,16 @@ module siit_map_bank_queue #(
   end
 
   // ASSERTIONS
-  a_no_overflow: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  a_no_overflow: assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_applied)
     $countones(occupied) + $countones(lane_accept) - int'(head_pop) <= DEPTH);
-  a_pop_valid: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  a_pop_valid: assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_applied)
     head_pop |-> head_valid);
-  a_accept_count: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  a_accept_count: assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_applied)
     accept_count[$countones(lane_accept)]);
-  a_slot_one_lane: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  a_slot_one_lane: assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_applied)
     $countones(slot_lane) == $countones(lane_accept));
   for (genvar s = 0; s < DEPTH; s++) begin : g_slot_check
-    a_shift_or_write: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+    a_shift_or_write: assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_applied)
       !(g_slot[s].slot_shift && |slot_lane[s]));
   end
 

@@ -18,6 +18,19 @@ module siit_map_lane_fifo #(
   input  logic             head_pop
 );
 
+  // Assertions wait until reset has been held for eight cycles, because a run from a random
+  // start state shifts random levels out of the reset synchronizers first
+  bit [2:0] reset_cycles = 3'd0;
+  bit       reset_applied = 1'b0;
+
+  always @(posedge clk)
+    if (reset_n !== 1'b0)
+      reset_cycles <= 3'd0;
+    else if (reset_cycles != 3'd7)
+      reset_cycles <= reset_cycles + 3'd1;
+    else
+      reset_applied <= 1'b1;
+
   localparam int STORE_DEPTH = 7;
   localparam int ENTRY_W     = 32 + TAG_W + 10;
 
@@ -157,9 +170,9 @@ module siit_map_lane_fifo #(
 
   // ASSERTIONS
   // The lane never holds more than eight requests here, head register included.
-  a_no_overflow: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  a_no_overflow: assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_applied)
     in_valid |-> 4'(store_count) + 4'(head_valid) < 4'd8);
-  a_pop_valid: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  a_pop_valid: assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_applied)
     head_pop |-> head_valid);
 
 endmodule

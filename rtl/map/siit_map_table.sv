@@ -39,6 +39,19 @@ module siit_map_table (
   input  logic [3:0]        read_valid
 );
 
+  // Assertions wait until reset has been held for eight cycles, because a run from a random
+  // start state shifts random levels out of the reset synchronizers first
+  bit [2:0] reset_cycles = 3'd0;
+  bit       reset_applied = 1'b0;
+
+  always @(posedge clk)
+    if (reset_n !== 1'b0)
+      reset_cycles <= 3'd0;
+    else if (reset_cycles != 3'd7)
+      reset_cycles <= reset_cycles + 3'd1;
+    else
+      reset_applied <= 1'b1;
+
   // LOCAL RESET
   logic reset_n;
 
@@ -168,9 +181,9 @@ module siit_map_table (
   end
 
   // ASSERTIONS
-  a_one_command: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  a_one_command: assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_applied)
     request |-> !pending);
-  a_one_result: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  a_one_result: assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !reset_applied)
     $onehot0(read_host_read | read_host_write));
 
 endmodule
