@@ -1,10 +1,27 @@
 include tools/tools.mk
+
+# CONTENT STAMPS
+# Rules depend on a stamp of each committed source, which is rewritten only when the source's
+# content changes, so a new checkout over a kept build folder redoes only what changed.
+STAMPS = build/stamps
+stamped = $(foreach file,$(1),$(if $(filter build/%,$(file)),$(file),$(STAMPS)/$(file).sha))
+
+$(STAMPS)/%.sha: % FORCE
+	@mkdir -p $(@D)
+	@sha256sum $< | cmp -s - $@ 2>/dev/null || sha256sum $< > $@
+
+FORCE:
+.PHONY: FORCE
 -include flow/flow.mk
 
 .DELETE_ON_ERROR:
 .PHONY: cells
 
 LEVELS = siit_lane siit_map siit
+
+# Own checks of the targets that sign-off does not measure, and flat timing
+include scripts/checks.mk
+include scripts/flat.mk
 
 # LEVEL SETTINGS
 MACROS_siit_lane = fakeregfile_128x64 fakeram7_64x256
@@ -49,9 +66,12 @@ synth_env = SYNTH_TOP=$(1) SYNTH_OUT=build/$(1) SYNTH_SDC=constraints/$(1).func.
 
 # SYNTHESIS
 define synth_rules
-build/$(1)/synth.v: $$(RTL_$(1)) $$(wildcard designs/$(1).json) constraints/$(1).func.sdc $$(SYNTH_SCRIPT)
+build/$(1)/synth.v: $$(call stamped,$$(RTL_$(1)) $$(wildcard designs/$(1).json) constraints/$(1).func.sdc $$(SYNTH_SCRIPT))
 	@mkdir -p build/$(1)
+	@if [ -f $$@ ]; then cp -p $$@ $$@.previous; fi
 	$$(call synth_env,$(1)) $$(SYNTH_RUN) > build/$(1)/synth.log 2>&1 || { tail -20 build/$(1)/synth.log; exit 1; }
+	@# A netlist equal to the last one keeps its date, so that the layout is not redone
+	@if [ -f $$@.previous ] && cmp -s $$@ $$@.previous; then mv $$@.previous $$@; echo "$$@ unchanged"; else rm -f $$@.previous; fi
 	@cat build/$(1)/synth_counts.txt
 
 synth-$(1): build/$(1)/synth.v
@@ -74,7 +94,7 @@ cells: $(foreach level,$(LEVELS),build/$(level)/synth.v)
 # CONTINUOUS INTEGRATION
 # Function checks at every level, the lane through placement with its floorplan check and
 # equivalence, and the early constraint checks at every level.
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 define ci_function_rule
 ci-function-$(1):
@@ -91,8 +111,36 @@ ci-early-siit_map: build/siit_map/synth.v
 ci-early-siit: build/siit/synth.v
 	signoff run signoff/siit.toml --early build/siit/synth.v --out build/ci/siit.early
 
-ci-layout: place-siit_lane check-floorplan-siit_lane check-floorplan-fault equiv-siit_lane
+# Equivalence in CI takes the placed netlist, because routing the lane would double the run
+ci-layout: place-siit_lane check-floorplan-siit_lane check-floorplan-fault
+	$(MAKE) equiv-siit_lane LAST_NETLIST_siit_lane=build/siit_lane/place.v
 
 ci: $(foreach level,$(LEVELS),ci-function-$(level)) ci-layout $(foreach level,$(LEVELS),ci-early-$(level))
 
 .PHONY: ci ci-layout $(foreach level,$(LEVELS),ci-function-$(level) ci-early-$(level))
+
+# SIGN-OFF
+# Every level from synthesis to GDS, the partitions' views, the sign-off command on each level
+# (partitions first, because the top reads their reports), then the own checks. make -k signoff
+# goes on past a failing level, so that every report is written.
+SIGNOFF_FLAGS ?=
+
+signoff-siit_lane: build/siit_lane/final.gds views-siit_lane
+	signoff run signoff/siit_lane.toml $(SIGNOFF_FLAGS)
+
+signoff-siit_map: build/siit_map/final.gds views-siit_map
+	signoff run signoff/siit_map.toml $(SIGNOFF_FLAGS)
+
+signoff-siit: build/siit/final.gds signoff/siit.power.toml signoff-siit_lane signoff-siit_map
+	signoff run signoff/siit.toml $(SIGNOFF_FLAGS)
+
+# Feed points of the top at the bump model; generated, and committed with its generator
+signoff/siit.power.toml: build/siit/final.def $(call stamped,scripts/bump_sources.py)
+	python3 scripts/bump_sources.py $< --out $@
+
+own-checks: $(addprefix check-targets-,$(LEVELS)) check-totals flat-timing
+
+signoff: signoff-siit_lane signoff-siit_map signoff-siit
+	$(MAKE) -k own-checks
+
+.PHONY: signoff own-checks $(addprefix signoff-,$(LEVELS))

@@ -1,6 +1,7 @@
-# LAYOUT THROUGH PLACEMENT
-# Stages per level: floorplan, global_place, place. Each writes build/LEVEL/STAGE.odb and .def
-# and starts from the one before, so a run restarts from the stage whose inputs changed.
+# LAYOUT
+# Stages per level: floorplan, global_place, place, cts, grt, route, final. Each writes
+# build/LEVEL/STAGE.odb and .def and starts from the one before, so a run restarts from the
+# stage whose inputs changed. The GDS and, for a partition, its views follow the final stage.
 LAYOUT_THREADS ?= 4
 LAYOUT_CPUS    ?=
 PLATFORM_DIR   ?= $(FLOW_HOME)/platforms/asap7
@@ -13,42 +14,84 @@ FLOW_COMMON = flow/common/procs.tcl flow/common/checks.tcl flow/common/load.tcl 
 FLOORPLAN_SCRIPTS = flow/common/floorplan.tcl flow/common/partitions.tcl flow/common/pdn.tcl flow/common/scan_swap.tcl
 GLOBAL_PLACE_SCRIPTS = flow/common/global_place.tcl flow/common/scan_stitch.tcl flow/common/spares.tcl
 PLACE_SCRIPTS = flow/common/place.tcl flow/common/report.tcl
+CTS_SCRIPTS = flow/common/cts.tcl flow/common/clock_tree.tcl
+KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
+PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
+
+# Repair after the tree and the final reports see the slow and the fast corner
+ROUTE_CORNERS = slow fast
+VIEW_CORNERS = slow typical fast
 
 $(foreach level,$(PARTITIONS) siit,$(eval LAYOUT_SDC_$(level) ?= constraints/$(level).func.sdc))
 
 layout_env = LEVEL=$(1) FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) BUILD_ROOT=build BUILD_DIR=build/$(1) \
 	NETLIST=build/$(1)/synth.v SDC_FILE=$(LAYOUT_SDC_$(1)) FLOW_HOOKS=$(FLOW_HOOKS)
 layout_pin = $(if $(LAYOUT_CPUS),taskset -c $(LAYOUT_CPUS))
-layout_run = $(call layout_env,$(1)) $(layout_pin) $(PNR) -threads $(LAYOUT_THREADS) -no_splash -exit flow/common/$(2).tcl \
+layout_run = $(call layout_env,$(1)) $(3) $(layout_pin) $(PNR) -threads $(LAYOUT_THREADS) -no_splash -exit flow/common/$(2).tcl \
 	> build/$(1)/$(2).log 2>&1 || { tail -30 build/$(1)/$(2).log; exit 1; }
 
-# Equivalence runs on the netlist of the placed design
-$(foreach level,$(PARTITIONS) siit,$(eval LAST_NETLIST_$(level) = build/$(level)/place.v))
+# Equivalence runs on the routed netlist
+$(foreach level,$(PARTITIONS) siit,$(eval LAST_NETLIST_$(level) = build/$(level)/final.v))
 
-# The top takes each partition as a block: its LEF abstract and slow-corner timing view
-BLOCK_VIEWS = $(foreach block,$(PARTITIONS),build/$(block)/$(block).lef build/$(block)/$(block).slow.lib)
+# The top takes each partition as a block: its LEF abstract, a timing view for each corner and
+# its GDS
+BLOCK_VIEWS = $(foreach block,$(PARTITIONS),build/$(block)/$(block).lef \
+	$(foreach corner,$(VIEW_CORNERS),build/$(block)/$(block).$(corner).lib))
+BLOCK_GDS = $(foreach block,$(PARTITIONS),build/$(block)/final.gds)
+
+cell_lefs = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach master,$(MACROS_$(1)),$(PLATFORM_DIR)/lef/$(master).lef) \
+	$(if $(filter siit,$(1)),$(foreach block,$(PARTITIONS),build/$(block)/$(block).lef))
+cell_gds = $(foreach vt,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+	$(if $(filter siit,$(1)),$(BLOCK_GDS))
 
 define layout_rules
-build/$(1)/floorplan.odb: build/$(1)/synth.v $$(LAYOUT_SDC_$(1)) flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl \
-		$$(FLOW_COMMON) $$(FLOORPLAN_SCRIPTS) $$(if $$(filter siit,$(1)),$$(BLOCK_VIEWS))
+build/$(1)/floorplan.odb: build/$(1)/synth.v $$(call stamped,$$(LAYOUT_SDC_$(1)) flow/$(1)/setup.tcl \
+		flow/$(1)/floorplan.tcl $$(FLOW_COMMON) $$(FLOORPLAN_SCRIPTS)) $$(if $$(filter siit,$(1)),$$(BLOCK_VIEWS))
 	$$(call layout_run,$(1),floorplan)
 
-build/$(1)/global_place.odb: build/$(1)/floorplan.odb $$(GLOBAL_PLACE_SCRIPTS) $$(wildcard flow/$(1)/global_place.tcl)
+build/$(1)/global_place.odb: build/$(1)/floorplan.odb $$(call stamped,$$(GLOBAL_PLACE_SCRIPTS) $$(wildcard flow/$(1)/global_place.tcl))
 	$$(call layout_run,$(1),global_place)
 
 build/$(1)/place.v: build/$(1)/place.odb
 
-build/$(1)/place.odb: build/$(1)/global_place.odb $$(PLACE_SCRIPTS)
+build/$(1)/place.odb: build/$(1)/global_place.odb $$(call stamped,$$(PLACE_SCRIPTS))
 	$$(call layout_run,$(1),place)
 	@head -9 build/$(1)/place.rpt
 
-build/$(1)/%.png: build/$(1)/%.odb flow/common/picture.tcl
+build/$(1)/%.png: build/$(1)/%.odb $$(call stamped,flow/common/picture.tcl)
 	$$(call layout_env,$(1)) STAGE=$$* QT_QPA_PLATFORM=offscreen $$(OPENROAD) -no_splash -exit flow/common/picture.tcl \
 		> build/$(1)/$$*_picture.log 2>&1 || { tail -20 build/$(1)/$$*_picture.log; exit 1; }
+
+build/$(1)/cts.odb: build/$(1)/place.odb $$(call stamped,$$(CTS_SCRIPTS) flow/$(1)/clock.tcl)
+	$$(call layout_run,$(1),cts,CORNERS="$$(ROUTE_CORNERS)")
+
+build/$(1)/grt.odb: build/$(1)/cts.odb $$(call stamped,flow/common/grt.tcl)
+	$$(call layout_run,$(1),grt,CORNERS="$$(ROUTE_CORNERS)")
+
+build/$(1)/route.odb: build/$(1)/grt.odb $$(call stamped,flow/common/route.tcl)
+	$$(call layout_run,$(1),route,CORNERS="$$(ROUTE_CORNERS)")
+
+build/$(1)/final.v build/$(1)/final.def build/$(1)/final.spef: build/$(1)/final.odb
+
+build/$(1)/final.odb: build/$(1)/route.odb $$(call stamped,flow/common/final.tcl flow/common/report.tcl)
+	$$(call layout_run,$(1),final,CORNERS="$$(ROUTE_CORNERS)")
+	@head -9 build/$(1)/final.rpt
+
+# The macros have no layout of their own in the platform, so their cells stay empty
+build/$(1)/final.gds: build/$(1)/final.def $$(call stamped,flow/common/gds.py) $$(if $$(filter siit,$(1)),$$(BLOCK_GDS))
+	$$(PYTHON_KLAYOUT) flow/common/gds.py --def $$< --top $(1) --tech $$(KLAYOUT_TECH) \
+		--lef $$(call cell_lefs,$(1)) --gds $$(call cell_gds,$(1)) --allow-empty 'fake.*' \
+		--out $$@ > build/$(1)/gds.log 2>&1 || { tail -20 build/$(1)/gds.log; exit 1; }
 
 floorplan-$(1): build/$(1)/floorplan.odb build/$(1)/floorplan.png
 global-place-$(1): build/$(1)/global_place.odb
 place-$(1): build/$(1)/place.odb build/$(1)/place.png
+cts-$(1): build/$(1)/cts.odb
+grt-$(1): build/$(1)/grt.odb
+route-$(1): build/$(1)/route.odb
+final-$(1): build/$(1)/final.odb build/$(1)/final.gds build/$(1)/final.png
 
 congestion-$(1): build/$(1)/place.odb flow/common/congestion.tcl
 	$$(call layout_run,$(1),congestion)
@@ -57,16 +100,25 @@ congestion-$(1): build/$(1)/place.odb flow/common/congestion.tcl
 check-floorplan-$(1): build/$(1)/place.odb
 	$$(call layout_env,$(1)) CHECK_INPUT=build/$(1)/place.odb $$(PNR) -no_splash -exit scripts/check_floorplan.tcl
 
-.PHONY: floorplan-$(1) global-place-$(1) place-$(1) congestion-$(1) check-floorplan-$(1)
+.PHONY: floorplan-$(1) global-place-$(1) place-$(1) cts-$(1) grt-$(1) route-$(1) final-$(1) congestion-$(1) check-floorplan-$(1)
 endef
 $(foreach level,$(PARTITIONS) siit,$(eval $(call layout_rules,$(level))))
 
 # PARTITION VIEWS
+# One session a corner, from the constraints without their driving cells: the top drives each
+# port from its own cells, and a driver in the view would count in every arc.
 define view_rules
-build/$(1)/$(1).lef build/$(1)/$(1).slow.lib &: build/$(1)/place.odb flow/common/abstract.tcl
-	$$(call layout_run,$(1),abstract)
+build/$(1)/views.sdc: $$(call stamped,$$(LAYOUT_SDC_$(1)))
+	sed '/^set_driving_cell/d' $$(LAYOUT_SDC_$(1)) > $$@
 
-views-$(1): build/$(1)/$(1).lef build/$(1)/$(1).slow.lib
+build/$(1)/$(1).lef: build/$(1)/$(1).slow.lib
+
+build/$(1)/$(1).%.lib: build/$(1)/final.odb build/$(1)/final.spef build/$(1)/views.sdc $$(call stamped,flow/common/abstract.tcl)
+	$$(call layout_env,$(1)) SDC_FILE=build/$(1)/views.sdc VIEW_CORNER=$$* CORNERS=$$* $$(layout_pin) \
+		$$(PNR) -threads $$(LAYOUT_THREADS) -no_splash -exit flow/common/abstract.tcl \
+		> build/$(1)/abstract_$$*.log 2>&1 || { tail -30 build/$(1)/abstract_$$*.log; exit 1; }
+
+views-$(1): $$(foreach corner,$$(VIEW_CORNERS),build/$(1)/$(1).$$(corner).lib) build/$(1)/$(1).lef
 .PHONY: views-$(1)
 endef
 $(foreach block,$(PARTITIONS),$(eval $(call view_rules,$(block))))
@@ -74,7 +126,7 @@ $(foreach block,$(PARTITIONS),$(eval $(call view_rules,$(block))))
 # FLOORPLAN CHECK ON A FAULTY LAYOUT
 # A lane layout with one macro turned R90, one ingress pin moved to the north edge and the cut
 # register moved away from the spares; the target passes only when the check rejects all three.
-check-floorplan-fault: build/siit_lane/place.odb tests/cases/floorplan_fault.tcl
+check-floorplan-fault: build/siit_lane/place.odb $(call stamped,tests/cases/floorplan_fault.tcl)
 	$(call layout_env,siit_lane) $(PNR) -no_splash -exit tests/cases/floorplan_fault.tcl > build/siit_lane/fault.log 2>&1
 	@if $(call layout_env,siit_lane) CHECK_INPUT=build/siit_lane/fault.def $(PNR) -no_splash -exit scripts/check_floorplan.tcl \
 		> build/siit_lane/fault_check.log 2>&1; then \

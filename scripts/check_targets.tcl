@@ -24,7 +24,7 @@ proc finish {} {
 
 # TARGETS
 # Utilization in points of the core, shares in percent, distances in um. The strip for the top's
-# own logic along the north edge (12.78 um, the specification, section Floorplan) is not a plain
+# own logic along the north edge (12.96 um, the specification, section Floorplan) is not a plain
 # channel.
 switch $level {
   siit_lane { set utilization_target 46.0 }
@@ -40,7 +40,7 @@ set slvt_limit 25.0
 set spare_share_floor 3.0
 set spare_reach 25.0
 set channel_limit 12.0
-set logic_strip 12.78
+set logic_strip 12.96
 
 # DATABASE
 if {![file isfile $input] || ![file readable $input]} {

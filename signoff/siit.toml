@@ -40,6 +40,12 @@ reason = "asynchronous reset pins, each synchronized to its own clock"
 
 [[macro]]
 name = "siit_lane"
+lef = "build/siit_lane/siit_lane.lef"
+gds = "build/siit_lane/final.gds"
+lib = { slow = "build/siit_lane/siit_lane.slow.lib", typical = "build/siit_lane/siit_lane.typical.lib", fast = "build/siit_lane/siit_lane.fast.lib" }
 
 [[macro]]
 name = "siit_map"
+lef = "build/siit_map/siit_map.lef"
+gds = "build/siit_map/final.gds"
+lib = { slow = "build/siit_map/siit_map.slow.lib", typical = "build/siit_map/siit_map.typical.lib", fast = "build/siit_map/siit_map.fast.lib" }

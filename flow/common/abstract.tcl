@@ -1,12 +1,18 @@
-set ::env(FROM_STAGE) place
+set ::env(FROM_STAGE) final
 source $::env(FLOW_DIR)/common/open.tcl
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+read_spef $::env(BUILD_DIR)/final.spef
 
 # LEF ABSTRACT
-write_abstract_lef -bloat_occupied_layers $::env(BUILD_DIR)/$design.lef
+# Written with the slow view; the layout is the same at every corner
+set corner $::env(VIEW_CORNER)
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $::env(BUILD_DIR)/$design.lef
+}
 
-# SLOW CORNER TIMING VIEW
-# The top drives each port from its own cells, so the view is written without the drivers
-# that the partition's constraints assume, which would otherwise count in every arc.
-set_drive 0 [all_inputs]
-estimate_parasitics -placement
-write_timing_model -library_name ${design}_slow -cell_name $design $::env(BUILD_DIR)/$design.slow.lib
+# TIMING VIEW
+report_worst_slack -max
+report_worst_slack -min
+write_timing_model -library_name ${design}_$corner -cell_name $design $::env(BUILD_DIR)/$design.$corner.lib

@@ -3,7 +3,7 @@
 set_wire_rc -clock -layer $clock_wire_layer
 
 # SRAM clock pins leave the tree builder's sinks and are hung on the register tree afterwards,
-# so that each SRAM is clocked with the flops around it instead of on a macro tree of its own
+# so that each SRAM is clocked with the registers around it instead of on a macro tree of its own
 set macro_clock_pins {}
 foreach inst [[block] getInsts] {
   if {![[$inst getMaster] isBlock] || $level_kind eq "top"} continue
@@ -15,26 +15,143 @@ foreach inst [[block] getInsts] {
   }
 }
 
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_enable \
-  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
+# The skew bound keeps the tree builder from spending skew on setup paths. Unbounded, it clocked
+# the gated branches of the lane 50 ps ahead of the free ones, which cost thousands of hold
+# buffers, and the port budgets count from the mean arrival.
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
+  -max_skew $clock_max_skew
 
-# Each SRAM clock pin joins the leaf net of the nearest register
-proc nearest_leaf {iterm} {
-  lassign [$iterm getAvgXY] found x y
+# SRAM CLOCK BUFFERS
+# An SRAM clock pin loads 25 fF, as much as a whole cluster of registers, so each SRAM gets a
+# buffer of its own beside its clock pins. The buffer hangs one level above the leaf nearest to
+# the pins, so the SRAM is clocked a little ahead of the registers around it: each SRAM input
+# needs 50 ps of hold, which on time took several delay cells for each of them.
+# Clock buffers of the tree below a net, through buffers only, so a gated net keeps its gate
+proc tree_buffers {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] && [$iterm getIoType] ne "INPUT"} continue
+    if {![string match clkbuf_* [$inst getName]]} continue
+    lappend found $inst
+    set output [[$inst findITerm Y] getNet]
+    if {$output ne "NULL"} {
+      lappend found {*}[tree_buffers $output]
+    }
+  }
+  return $found
+}
+
+# The leaf buffer below net nearest to a point, or an empty string where net has no tree
+proc nearest_leaf {net x y} {
+  set buffers [tree_buffers $net]
+  set leaves [lmap inst $buffers { expr {[string match clkbuf_leaf_* [$inst getName]] ? $inst : [continue]} }]
+  if {![llength $leaves]} { set leaves $buffers }
   set best {}
-  foreach inst [[block] getInsts] {
-    set clock [$inst findITerm CLK]
-    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
-    lassign [$clock getAvgXY] found cx cy
-    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+  foreach inst $leaves {
+    set distance [expr {abs([[$inst getBBox] xMin] - $x) + abs([[$inst getBBox] yMin] - $y)}]
     if {$best eq "" || $distance < [lindex $best 0]} {
-      set best [list $distance [$clock getNet]]
+      set best [list $distance $inst]
     }
   }
   lindex $best 1
 }
+
+# The net that feeds the tree buffer above the leaf nearest to a point, so that a buffer hung
+# there is clocked about one buffer delay ahead of the leaf's registers
+proc early_feed {net x y} {
+  set leaf [nearest_leaf $net $x $y]
+  if {$leaf eq ""} { return $net }
+  set feed [[$leaf findITerm A] getNet]
+  set driver [$feed getFirstOutput]
+  if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} { return $feed }
+  set above [[[$driver getInst] findITerm A] getNet]
+  expr {$above eq "NULL" ? $feed : $above}
+}
+
+# One buffer for the clock pins of an SRAM that share a net
+set sram_buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
+set sram_pins {}
 foreach {iterm net} $macro_clock_pins {
-  $iterm connect [nearest_leaf $iterm]
+  dict lappend sram_pins [list [[$iterm getInst] getName] $net] $iterm
+}
+set index 0
+dict for {key iterms} $sram_pins {
+  lassign $key name net
+  lassign [[lindex $iterms 0] getAvgXY] found x y
+  set feed [early_feed $net $x $y]
+  set buffer [odb::dbInst_create [block] $sram_buffer_master sram_clkbuf_$index]
+  set output [odb::dbNet_create [block] sram_clknet_$index]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $output
+  foreach iterm $iterms {
+    $iterm connect $output
+  }
+  # Beyond the pin channel, level with the clock pins; detailed placement legalizes it
+  set macro_box [[[block] findInst $name] getBBox]
+  set reach [dbu [expr {$pin_channel + 2.0}]]
+  if {$x < ([$macro_box xMin] + [$macro_box xMax]) / 2} {
+    set x [expr {[$macro_box xMin] - $reach}]
+  } else {
+    set x [expr {[$macro_box xMax] + $reach}]
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr index
+}
+global_connect
+
+# SPARE FLOPS ON LEAVES
+# The tree builder clusters some spare flops onto leaves of their own. Each of those joins the
+# nearest leaf that clocks working registers, so that a change in stepping B0 finds its flop on
+# an existing leaf. Hung on afterwards as a group, they broke the clock slew limit.
+proc spare_only {net} {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [[$inst getMaster] isSequential] && ![string match spare_* [$inst getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set working_leaves {}
+foreach inst [[block] getInsts] {
+  if {![string match clkbuf_leaf_* [$inst getName]]} continue
+  set net [[$inst findITerm Y] getNet]
+  if {![spare_only $net]} {
+    lappend working_leaves $inst
+  }
+}
+set moved_spares 0
+foreach inst [[block] getInsts] {
+  if {![string match spare_* [$inst getName]] || ![[$inst getMaster] isSequential]} continue
+  set clock [$inst findITerm CLK]
+  if {![spare_only [$clock getNet]]} continue
+  lassign [$clock getAvgXY] found x y
+  set best {}
+  foreach leaf $working_leaves {
+    set distance [expr {abs([[$leaf getBBox] xMin] - $x) + abs([[$leaf getBBox] yMin] - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $leaf]
+    }
+  }
+  $clock disconnect
+  $clock connect [[[lindex $best 1] findITerm Y] getNet]
+  incr moved_spares
+}
+puts "spare flops moved onto working leaves: $moved_spares"
+
+# Leaf buffers left without loads go
+foreach inst [[block] getInsts] {
+  if {![string match clkbuf_leaf_* [$inst getName]]} continue
+  set net [[$inst findITerm Y] getNet]
+  if {[llength [$net getITerms]] == 1} {
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
 }
 
 set_propagated_clock [all_clocks]

@@ -29,6 +29,7 @@ run_hook post_tapcell
 # POWER GRID
 source $flow_dir/common/pdn.tcl
 check_supplies -floorplanning
+clear_pins_of_straps
 
 # SCAN FLOPS
 source $flow_dir/common/scan_swap.tcl

@@ -14,7 +14,10 @@ if {[file exists $level_steps]} {
 source $flow_dir/common/scan_stitch.tcl
 
 # SPARE CLUSTERS
-source $flow_dir/common/spares.tcl
+# A level whose placement repair adds many cells of its own places its spares after that repair
+if {!$spares_after_repair} {
+  source $flow_dir/common/spares.tcl
+}
 
 check_constraints
 run_hook post_global_place

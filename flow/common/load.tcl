@@ -12,18 +12,41 @@ foreach block $block_masters {
   read_lef $::env(BUILD_ROOT)/$block/$block.lef
 }
 
-# SLOW CORNER
-# Cell libraries go first, because the first Liberty read sets the time unit (ps).
-foreach vt $cell_vts {
-  foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}VT_SS_nldm_2*.lib*]] {
-    read_liberty $lib
+# CORNERS
+# One corner (slow) unless CORNERS names more. Each block view belongs to one corner, because a
+# view written with several corners loaded carries the slow clock-to-output at every corner.
+set flow_corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : "slow"}]
+set corner_tags {slow SS typical TT fast FF}
+if {[llength $flow_corners] > 1} {
+  define_corners {*}$flow_corners
+}
+proc read_corner_liberty {corner file} {
+  if {[llength $::flow_corners] > 1} {
+    read_liberty -corner $corner $file
+  } else {
+    read_liberty $file
   }
 }
-foreach master $macro_masters {
-  read_liberty $platform/lib/NLDM/$master.lib
-}
-foreach block $block_masters {
-  read_liberty $::env(BUILD_ROOT)/$block/$block.slow.lib
+
+# Cell libraries go first, because the first Liberty read sets the time unit (ps). The SRAMs
+# have one view, which serves every corner.
+foreach corner $flow_corners {
+  set tag [dict get $corner_tags $corner]
+  foreach vt $cell_vts {
+    foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}VT_${tag}_nldm_2\[12\]*.lib*]] {
+      read_corner_liberty $corner $lib
+    }
+  }
+  foreach master $macro_masters {
+    read_corner_liberty $corner $platform/lib/NLDM/$master.lib
+  }
+  foreach block $block_masters {
+    read_corner_liberty $corner $::env(BUILD_ROOT)/$block/$block.$corner.lib
+  }
 }
 
 set_dont_use $dont_use_cells
+# The delay cells fall under the ban on fractional drives, but hold repair needs them
+if {[info exists hold_cells]} {
+  unset_dont_use $hold_cells
+}

@@ -1,8 +1,8 @@
 # PARTITION OUTLINES
-# 6360 sites wide; heights are whole multiples of 2.16 um, the common step of rows and M4 tracks,
+# 6520 sites wide; heights are whole multiples of 2.16 um, the common step of rows and M4 tracks,
 # so mirrored copies keep both on grid at the top.
-set lane_size {343.44 77.76}
-set map_size {343.44 86.40}
+set lane_size {352.08 79.92}
+set map_size {352.08 86.40}
 
 # MAP COLUMNS, WEST TO EAST
 # Each bank is two fakeram_256x128 (16.72 um wide) facing each other across its logic column.

@@ -1,6 +1,10 @@
 set ::env(FROM_STAGE) global_place
 source $::env(FLOW_DIR)/common/open.tcl
 
+# PORT BUFFERS
+# Every switching port meets a buffer, so the port's load and drive stay those of one cell
+buffer_ports -inputs -outputs
+
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
 repair_design
@@ -11,6 +15,11 @@ run_hook post_repair_design
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 run_hook post_repair_timing
+
+# SPARE CLUSTERS
+if {$spares_after_repair} {
+  source $flow_dir/common/spares.tcl
+}
 
 # DETAILED PLACEMENT
 detailed_placement

@@ -90,3 +90,106 @@ proc run_hook {name} {
     }
   }
 }
+
+# Supply wire boxes on one layer, each {xMin yMin xMax yMax}
+proc supply_boxes {layer} {
+  set boxes {}
+  foreach net [[block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [$box getTechLayer] ne $layer} continue
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return $boxes
+}
+
+proc boxes_touch {a b gap} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  expr {$ax0 < $bx1 + $gap && $bx0 < $ax1 + $gap && $ay0 < $by1 + $gap && $by0 < $ay1 + $gap}
+}
+
+# Signal pins that the supply straps cover move along their edge to the nearest free track of
+# their layer, because a pin under a strap has no access point for the router
+proc clear_pins_pass {} {
+  set die [[block] getDieArea]
+  set moved 0
+  set cache {}
+  set pin_boxes {}
+  foreach layer [[ord::get_db_tech] getLayers] {
+    dict set pin_boxes [$layer getName] {}
+  }
+  foreach bterm [[block] getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        dict lappend pin_boxes [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  foreach bterm [[block] getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set layer [$box getTechLayer]
+        if {![dict exists $cache [$layer getName]]} {
+          dict set cache [$layer getName] [supply_boxes $layer]
+        }
+        set straps [dict get $cache [$layer getName]]
+        # The technology gives spacing by tables, so a whole track pitch stands in for it
+        set gap [expr {max([$layer getSpacing], [$layer getPitch])}]
+        set pin [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        set vertical [expr {[$box yMin] == [$die yMin] || [$box yMax] == [$die yMax]}]
+        # The way in counts as part of the pin: a strap that ends short of the die edge still
+        # shuts a pin in
+        set reach [dbu 1.0]
+        set inward [expr {$vertical ? [list [lindex $pin 0] [expr {[lindex $pin 1] - $reach}] [lindex $pin 2] [expr {[lindex $pin 3] + $reach}]] \
+                                    : [list [expr {[lindex $pin 0] - $reach}] [lindex $pin 1] [expr {[lindex $pin 2] + $reach}] [lindex $pin 3]]}]
+        if {![llength [lmap strap $straps { expr {[boxes_touch $inward $strap $gap] ? 1 : [continue]} }]]} continue
+        set grid [[block] findTrackGrid $layer]
+        set tracks [expr {$vertical ? [$grid getGridX] : [$grid getGridY]}]
+        set step [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
+        set free {}
+        for {set shift 1} {$shift < 100 && $free eq ""} {incr shift} {
+          foreach sign {1 -1} {
+            set offset [expr {$sign * $shift * $step}]
+            set trial [expr {$vertical ? [list [expr {[lindex $pin 0] + $offset}] [lindex $pin 1] [expr {[lindex $pin 2] + $offset}] [lindex $pin 3]] \
+                                       : [list [lindex $pin 0] [expr {[lindex $pin 1] + $offset}] [lindex $pin 2] [expr {[lindex $pin 3] + $offset}]]}]
+            set way [expr {$vertical ? [list [lindex $trial 0] [expr {[lindex $trial 1] - $reach}] [lindex $trial 2] [expr {[lindex $trial 3] + $reach}]] \
+                                     : [list [expr {[lindex $trial 0] - $reach}] [lindex $trial 1] [expr {[lindex $trial 2] + $reach}] [lindex $trial 3]]}]
+            set blocked [lmap strap $straps { expr {[boxes_touch $way $strap $gap] ? 1 : [continue]} }]
+            foreach other [dict get $pin_boxes [$layer getName]] {
+              if {$other ne $pin && [boxes_touch $trial $other $gap]} { lappend blocked 1 }
+            }
+            if {![llength $blocked]} {
+              set free $trial
+              break
+            }
+          }
+        }
+        if {$free eq ""} {
+          error "no free track near [$bterm getName] on [$layer getName]"
+        }
+        lassign $free x0 y0 x1 y1
+        set x [microns [expr {$vertical ? ($x0 + $x1) / 2 : ($x0 < [$die xMin] + 1 ? [$die xMin] : [$die xMax])}]]
+        set y [microns [expr {$vertical ? ($y0 < [$die yMin] + 1 ? [$die yMin] : [$die yMax]) : ($y0 + $y1) / 2}]]
+        place_pin -pin_name [$bterm getName] -layer [$layer getName] -location [list $x $y] -force_to_die_boundary
+        incr moved
+      }
+    }
+  }
+  return $moved
+}
+
+# Placing a pin snaps it to the track grid, which can land it by a strap again, so passes repeat
+# until none moves
+proc clear_pins_of_straps {} {
+  for {set pass 1} {$pass <= 4} {incr pass} {
+    set moved [clear_pins_pass]
+    puts "pins moved off supply straps, pass $pass: $moved"
+    if {!$moved} return
+  }
+  error "pins still under supply straps after four passes"
+}

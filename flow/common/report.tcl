@@ -1,5 +1,6 @@
-# Slow corner, ideal clocks, placement parasitics
-set report_file $::env(BUILD_DIR)/place.rpt
+# Placement reports time ideal clocks on estimated parasitics, later stages the tree on extracted ones
+if {![info exists report_stage]} { set report_stage place }
+set report_file $::env(BUILD_DIR)/$report_stage.rpt
 set slack [sta::worst_slack -max]
 set total [sta::total_negative_slack -max]
 
@@ -10,6 +11,7 @@ set cell_area 0.0
 set macro_area 0.0
 foreach inst [[block] getInsts] {
   set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} continue
   set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]

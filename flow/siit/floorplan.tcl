@@ -5,8 +5,8 @@ source $flow_dir/common/partitions.tcl
 # that their lookup pins face the map. Partition corners lie on multiples of 2.16 um in y and
 # 0.432 um in x, the common steps of rows, sites and the M3 to M6 tracks, so the partitions'
 # rows and tracks stay in step with the top's.
-set width 355.5
-set height 444.78
+set width 364.176
+set height 453.6
 set channel 6.48
 set south_margin 2.16
 set side_strip 6.048

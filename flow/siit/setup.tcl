@@ -40,8 +40,19 @@ set channel_registers {
   lane_enable* lane_prefix* lane_mtu* lane_rst_n* map_rst_n*
   in_pkt_q* out_pkt_q* exc_q* cut_q* lookup_q* hit_q*
 }
-set spare_share 0.035
+# Port buffers and repeaters in the side strips and channels come with placement repair and
+# double the top's cell area, so the spare clusters are placed after it
+set spares_after_repair 1
+set spare_share 0.040
 set spare_reach 25.0
 set spare_pitch 40.0
 set spare_anchors {}
 set setup_margin 0
+
+# CLOCK TREE AND REPAIR
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set hold_margin 5
+set clock_min_layer M4
+
+# ROUTING
+set route_adjustment 0.25

@@ -2,7 +2,11 @@ source $flow_dir/common/partitions.tcl
 
 # DIE
 lassign $lane_size width height
-initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height]
+# The rows stop one row short of the north and south edges, because a follow-pin rail on the die
+# edge gets no via to the straps and starves its row (6 mV on one VSS rail of the map)
+set edge_row 0.27
+initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $width $height] \
+  -core_area [list 0 $edge_row $width [expr {$height - $edge_row}]]
 source $platform/openRoad/make_tracks.tcl
 
 # PAYLOAD MACROS
@@ -10,9 +14,16 @@ source $platform/openRoad/make_tracks.tcl
 # 24 um stay free for the ingress register and the header check.
 set ingress_zone 24.0
 lassign [master_size fakeregfile_128x64] payload_width payload_height
+# Macro corners stay on multiples of 2.16 um, the common step of rows and M4 tracks
+set macro_step 2.16
+set payload_y [expr {floor(($height - $edge_row - $payload_height) / $macro_step) * $macro_step}]
+# The west edge of each macro lies half an M5 pitch off the M5 tracks, so that no track crosses
+# its 24 nm pins. Where one did, the router dropped a via on the pin whose M4 end reached the
+# SRAM's supply pins behind it (about 200 shorts at three of the eight macros).
 set x $ingress_zone
 foreach name [instances_of fakeregfile_128x64] {
-  place_macro -macro_name $name -location [list [expr {$x + $pin_channel}] [expr {$height - $payload_height}]] -orientation R0
+  set left [expr {0.024 + round(($x + $pin_channel - 0.024) / 0.048) * 0.048}]
+  place_macro -macro_name $name -location [list $left $payload_y] -orientation R0
   set x [expr {$x + $pin_channel + $payload_width}]
 }
 
@@ -24,7 +35,7 @@ set egress_zone 60.0
 lassign [master_size fakeram7_64x256] header_width header_height
 set header_x [expr {$width - $egress_zone - $header_width}]
 foreach name [instances_of fakeram7_64x256] {
-  place_macro -macro_name $name -location [list $header_x [expr {$height - $header_height}]] -orientation R0
+  place_macro -macro_name $name -location [list $header_x [expr {floor(($height - $edge_row - $header_height) / $macro_step) * $macro_step}]] -orientation R0
 }
 
 # PINS

@@ -30,9 +30,21 @@ set sync_first_stage {}
 # Cells fill about 47% of the free rows. A density of 0.5 spreads them nearly evenly, where 0.6
 # packed them into the middle of the lane and left global routing short of tracks there.
 set place_density 0.50
-set spare_share 0.035
+set spares_after_repair 0
+set spare_share 0.045
 set spare_reach 25.0
 set spare_pitch 40.0
 # Cut and flag registers, whose input logic changes in stepping B0
 set spare_anchors {{u_egress.u_prepare.cut$* u_egress.u_prepare.flag$*}}
-set setup_margin 0
+# Repair aims a little past zero, because the sign-off's extraction reads a few ps worse
+set setup_margin 10
+
+# CLOCK TREE AND REPAIR
+# Hold is repaired with a small margin, because paths inside a partition time a few ps worse
+# in flat timing than alone
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set hold_margin 10
+set clock_min_layer M4
+
+# ROUTING
+set route_adjustment 0.25

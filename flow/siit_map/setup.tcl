@@ -32,7 +32,8 @@ set sync_first_stage {}
 
 # PLACEMENT
 set place_density 0.60
-set spare_share 0.035
+set spares_after_repair 0
+set spare_share 0.045
 set spare_reach 25.0
 set spare_pitch 40.0
 # Each bank's read register, behind which stepping B0 adds the path MTU floor
@@ -42,4 +43,15 @@ set spare_anchors {
   {g_bank?2?.u_bank.read_mtu?*}
   {g_bank?3?.u_bank.read_mtu?*}
 }
-set setup_margin 0
+# Repair aims a little past zero, because the sign-off's extraction reads a few ps worse
+set setup_margin 10
+
+# CLOCK TREE AND REPAIR
+# Hold is repaired with a small margin, because paths inside a partition time a few ps worse
+# in flat timing than alone
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set hold_margin 10
+set clock_min_layer M4
+
+# ROUTING
+set route_adjustment 0.25

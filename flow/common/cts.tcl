@@ -1,0 +1,38 @@
+set ::env(FROM_STAGE) place
+source $::env(FLOW_DIR)/common/open.tcl
+
+# CLOCK TREE
+source $flow_dir/$::env(LEVEL)/clock.tcl
+run_hook post_clock_tree
+detailed_placement
+
+# PORT BUDGETS FROM THE TREE
+# The constraints count port delays from the mean clock arrival at the registers, which exists
+# only once the tree stands, so they are read again and the clocks propagated.
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+
+# TIMING REPAIR
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+# Each SRAM input needs 50 ps of hold at every corner, several buffers a pin, so the share of
+# new buffers is raised above the default
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent 50
+# Delay cells are weak, and one on a long wire breaks the slew limit
+repair_design
+run_hook post_clock_repair
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+write_stage cts

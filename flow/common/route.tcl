@@ -1,0 +1,65 @@
+set ::env(FROM_STAGE) grt
+source $::env(FLOW_DIR)/common/open.tcl
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# GLOBAL ROUTE AGAIN FOR GUIDES
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
+set_global_routing_layer_adjustment $min_layer-$max_layer $route_adjustment
+global_route -congestion_report_file $::env(BUILD_DIR)/route_congestion.rpt
+
+# DETAILED ROUTE
+set route_args [list -bottom_routing_layer $min_layer -top_routing_layer $max_layer -verbose 1]
+detailed_route -output_drc $::env(BUILD_DIR)/route_drc.rpt {*}$route_args
+run_hook post_detailed_route
+
+# REPAIR ON EXTRACTED PARASITICS
+# The last setup and hold misses are mended on the routed design, and only the nets that the
+# repair touched are routed again
+proc extracted_timing {} {
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $::env(BUILD_DIR)/route.spef
+  read_spef $::env(BUILD_DIR)/route.spef
+  report_worst_slack -max
+  report_worst_slack -min
+}
+extracted_timing
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent 50
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $::env(BUILD_DIR)/route_drc.rpt {*}$route_args
+extracted_timing
+
+# LAST VIOLATIONS
+# Nets that the router's report names lose their wires and are routed again, twice at most
+proc violating_nets {report} {
+  set names {}
+  set channel [open $report]
+  foreach line [split [read $channel] \n] {
+    if {![string match *srcs:* $line]} continue
+    foreach source [regexp -all -inline {net:\S+} $line] {
+      set name [string range $source 4 end]
+      if {$name ni {VDD VSS} && $name ni $names} { lappend names $name }
+    }
+  }
+  close $channel
+  return $names
+}
+for {set round 1} {$round <= 2} {incr round} {
+  set names [violating_nets $::env(BUILD_DIR)/route_drc.rpt]
+  puts "route repair round $round: [llength $names] nets"
+  if {![llength $names]} break
+  global_route -start_incremental
+  foreach name $names {
+    set net [[block] findNet $name]
+    if {$net eq "NULL"} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $::env(BUILD_DIR)/route_drc.rpt {*}$route_args
+}
+write_stage route
