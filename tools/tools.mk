@@ -22,3 +22,9 @@ EQUIV_RUN    = EQUIV=$(EQUIV) SYNTH=$(SYNTH) EQUIV_THREADS=$(EQUIV_THREADS) bash
 
 # The equivalence targets under the checker's own name
 eqcheck-%: equiv-% ;
+
+# SIMULATION
+# tools/sim.sh --top TOP --files LIST --log FILE [--netlist] [--define NAME] [--timescale U/P]
+# [--seed N] [--time-limit S] [+PLUSARG ...]; exits 0 only when the run ends without an error.
+SIM_SCRIPT = tools/sim.sh
+SIM_RUN    = SIM=$(SIM) SIM_THREADS=$(SIM_THREADS) bash $(SIM_SCRIPT)
