@@ -22,6 +22,7 @@ LEVELS = siit_lane siit_map siit
 # Own checks of the targets that sign-off does not measure, and flat timing
 include scripts/checks.mk
 include scripts/flat.mk
+include tb/sim.mk
 
 # LEVEL SETTINGS
 MACROS_siit_lane = fakeregfile_128x64 fakeram7_64x256
@@ -138,7 +139,7 @@ signoff-siit: build/siit/final.gds signoff/siit.power.toml signoff-siit_lane sig
 signoff/siit.power.toml: build/siit/final.def $(call stamped,scripts/bump_sources.py)
 	python3 scripts/bump_sources.py $< --out $@
 
-own-checks: $(addprefix check-targets-,$(LEVELS)) check-totals flat-timing
+own-checks: $(addprefix check-targets-,$(LEVELS)) check-totals flat-timing scan-shift xcheck
 
 signoff: signoff-siit_lane signoff-siit_map signoff-siit
 	$(MAKE) -k own-checks
