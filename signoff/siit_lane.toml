@@ -74,3 +74,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["lkr_tag[4]", "lkr_tag[5]", "lkr_tag[10]", "lkr_tag[11]", "lkr_tag[16]", "lkr_tag[17]", "lkr_tag[22]", "lkr_tag[23]"]
+reason = "tag bits 5 and 4 name response registers 8 to 31, which a lane with 8 response registers never sends; the map returns each tag as it came, and the interface keeps six bits for deeper bank queues"

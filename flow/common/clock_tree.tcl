@@ -104,13 +104,15 @@ dict for {key iterms} $sram_pins {
 global_connect
 
 # SPARE FLOPS ON LEAVES
-# The tree builder clusters some spare flops onto leaves of their own. Each of those joins the
-# nearest leaf that clocks working registers, so that a change in stepping B0 finds its flop on
+# The tree builder clusters some spare flops onto leaves of their own, or with clock gates only.
+# Each of those joins the nearest leaf that clocks working registers, so that a change in stepping B0 finds its flop on
 # an existing leaf. Hung on afterwards as a group, they broke the clock slew limit.
 proc spare_only {net} {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [[$inst getMaster] isSequential] && ![string match spare_* [$inst getName]]} {
+    set master [$inst getMaster]
+    if {[$iterm isInputSignal] && [$master isSequential] && ![string match ICG* [$master getName]]
+        && ![string match spare_* [$inst getName]]} {
       return 0
     }
   }

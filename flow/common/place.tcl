@@ -2,8 +2,10 @@ set ::env(FROM_STAGE) global_place
 source $::env(FLOW_DIR)/common/open.tcl
 
 # PORT BUFFERS
-# Every switching port meets a buffer, so the port's load and drive stay those of one cell
+# Every switching port meets a buffer, so the port's load and drive stay those of one cell. The
+# buffers are kept from later repairs, which took one off the lane's critical response port.
 buffer_ports -inputs -outputs
+set_dont_touch [get_cells -quiet {input* output*}]
 
 # ELECTRICAL REPAIR
 estimate_parasitics -placement

@@ -4,15 +4,18 @@ source $flow_dir/common/partitions.tcl
 # North to south: top logic strip, lanes 0 and 1 in R0, the map, lanes 2 and 3 mirrored so
 # that their lookup pins face the map. Partition corners lie on multiples of 2.16 um in y and
 # 0.432 um in x, the common steps of rows, sites and the M3 to M6 tracks, so the partitions'
-# rows and tracks stay in step with the top's.
+# rows and tracks stay in step with the top's. A mirrored lane's M6 pins land on the top's M6
+# tracks (64 nm pitch) only where its corner lies 32 nm past a multiple of 64 nm, so the
+# mirrored lanes stand 2.16 um higher than the rest of the stack and the channel between the
+# map and lane 1 is 2.16 um narrower.
 set width 364.176
 set height 453.6
-set channel 6.48
-set south_margin 2.16
+set south_margin 4.32
+set channels {6.48 6.48 4.32 6.48 6.48}
 set side_strip 6.048
 lassign $lane_size lane_width lane_height
 lassign $map_size map_width map_height
-set logic_strip [expr {$height - $south_margin - 4 * $lane_height - $map_height - 5 * $channel}]
+set logic_strip [expr {$height - $south_margin - 4 * $lane_height - $map_height - [tcl::mathop::+ {*}$channels]}]
 if {$logic_strip < 12.0} {
   error "top logic strip of $logic_strip um is under 12 um"
 }
@@ -23,15 +26,11 @@ source $platform/openRoad/make_tracks.tcl
 set lanes [instances_of siit_lane]
 set map [instances_of siit_map]
 set y $south_margin
-foreach name [list [lindex $lanes 3] [lindex $lanes 2]] {
-  place_macro -macro_name $name -location [list $side_strip $y] -orientation MX -exact
-  set y [expr {$y + $lane_height + $channel}]
-}
-place_macro -macro_name $map -location [list $side_strip $y] -orientation R0 -exact
-set y [expr {$y + $map_height + $channel}]
-foreach name [list [lindex $lanes 1] [lindex $lanes 0]] {
-  place_macro -macro_name $name -location [list $side_strip $y] -orientation R0 -exact
-  set y [expr {$y + $lane_height + $channel}]
+set stack [list [lindex $lanes 3] MX $lane_height [lindex $lanes 2] MX $lane_height $map R0 $map_height \
+  [lindex $lanes 1] R0 $lane_height [lindex $lanes 0] R0 $lane_height]
+foreach {name orientation size} $stack channel $channels {
+  place_macro -macro_name $name -location [list $side_strip $y] -orientation $orientation -exact
+  set y [expr {$y + $size + $channel}]
 }
 
 # STREAM PINS
