@@ -356,49 +356,46 @@ one.
 Floorplan
 ---------
 
-We size each core for its routed area rather than for synthesis. The routed
-cell area is the synthesized area plus the scan swap (an SDFH flop is
-0.073 um2 larger than the flop it replaces), the taps, 3.5% for the spare
-clusters, and the growth of placement repair, the clock tree and the hold
-buffers at the SRAM inputs (about 50 ps at every corner, so about 0.2 um2 for
-each input). Utilization counts standard cells (logic, buffers, clock tree,
-taps and spares, without fill) and macros over the core area, and it is
-measured on the routed database.
+We size each core for its routed area rather than for synthesis.
+Utilization counts standard cells (logic, buffers, clock tree, taps and
+spares, without fill) and macros over the core area, and it is measured on the
+routed database. The first outlines came from the placed cell area plus 5%
+(the run record of the corrected outlines). The first routed layouts (run r08)
+added far more: every partition input is timed from the mean clock arrival
+with a minimum delay of 0, and the 5% derates on about 280 ps of insertion
+delay leave each input register 40 to 60 ps short of hold, so the lane takes
+about 10,000 delay cells. With those, the lane reached 49.4% in its first
+outline. The outlines now come from the routed areas:
 
-The plan's first cut took 0.14 um2 for each planned cell. The first synthesis
-of every level (see the run records) gave a lane of 37,458 cells and
-6,372 um2, 1.6 times the planned size, and a map of 17,836 cells and
-2,919 um2 at the bank queue depth of 10 (see Throughput). A first placement
-at outlines that left out the scan swap put the lane at 48.9% before the clock
-tree, with 8,052 um2 of placed cells. We therefore size from the placed cell
-area and allow 5% more for the clock tree and hold buffers:
+=====  ==============  ==========  ======================  ===========
+level  routed cells    macros      core (rows)             utilization
+=====  ==============  ==========  ======================  ===========
+lane   9,298 um2       3,803 um2   352.08 x 79.38 um       46.9%
+map    4,454 um2       11,236 um2  352.08 x 85.86 um       51.9%
+=====  ==============  ==========  ======================  ===========
 
-=====  =========  ==========  ===========  ==========  ==========  ========  ===============
-level  synth um2  placed um2  routed est.  macros um2  placed use  core um2  core um
-=====  =========  ==========  ===========  ==========  ==========  ========  ===============
-lane   6,372      8,052       8,450        3,803       44.4%       26,706    343.44 x 77.76
-map    2,919      3,826       4,020        11,236      50.8%       29,673    343.44 x 86.40
-=====  =========  ==========  ===========  ==========  ==========  ========  ===============
+The outlines are 352.08 x 79.92 um (lane) and 352.08 x 86.40 um (map). The
+rows stop one row short of the north and south edges, because a follow-pin
+rail on the die edge gets no via to the straps. Heights are whole steps of
+2.16 um, the common step of the 0.27 um rows and the M4 tracks, and the width
+is 6,520 sites. The macros are 8.36 x 33.6 um (fakeregfile_128x64),
+33.25 x 46.8 um (fakeram7_64x256) and 16.72 x 84.0 um (fakeram_256x128).
 
-The routed estimates give 45.9% in a lane and 51.4% in the map, against the
-targets of 46% and 52%. Both partitions take the same width, so that they
-stack. Heights are whole steps of 2.16 um, the common step of the 0.27 um
-rows and the M4 tracks, so that mirrored copies stay on both grids at the
-top, and the width is a whole number of 0.432 um steps (6,360 sites). The
-macros are 8.36 x 33.6 um (fakeregfile_128x64), 33.25 x 46.8 um
-(fakeram7_64x256) and 16.72 x 84.0 um (fakeram_256x128).
+The top is 364.176 um wide and 453.6 um tall, 1.246 tall to 1 wide. We solved
+the partition width for the 1.25 ratio: the map's height is fixed at 86.4 um by
+its 84 um macros, and the lane's height follows from its routed area and the
+width. From north to south the top holds a 12.96 um strip for its own logic,
+with the APB, clock, reset and scan pins on the north edge, then lane 0 and
+lane 1 in R0, the map, and lane 2 and lane 3 in MX, over a 4.32 um margin at
+the south edge:
 
-The top is 355.5 um wide and 444.78 um tall, which is 1.25 tall to 1 wide
-within 0.1%. From north to south it holds a 12.78 um strip for the top's own
-logic, with the APB, clock, reset and scan pins on the north edge, then lane 0
-and lane 1 in R0, the map, and lane 2 and lane 3 in MX, with 6.48 um channels
-between the partitions and a 2.16 um margin at the south edge
-(12.78 + 4 x 77.76 + 86.4 + 5 x 6.48 + 2.16 = 444.78 um). The width is the
-partitions' 343.44 um and two strips of about 6 um. We solved the partition
-width for the 1.25 ratio: with a lane core ``Al``, the map's height of
-86.4 um, fixed by its 84 um macros, and a partition width ``w``, the height is
-``133.7 + 4 Al / w`` and must equal ``1.25 (w + 12.06)``, which gives
-``w`` = 343.4 um.
+    12.96 + 6.48 + 79.92 + 6.48 + 79.92 + 4.32 + 86.4 + 6.48 + 79.92 + 6.48 + 79.92 + 4.32 = 453.6 um
+
+The channels are 6.48 um, except the one between the map and lane 1, which is
+4.32 um. A mirrored lane's M6 pins land on the top's M6 tracks (64 nm pitch)
+only where its corner lies 32 nm past a multiple of 64 nm, so the mirrored
+lanes stand 2.16 um higher than a uniform stack would put them. The width is
+the partitions' 352.08 um and two strips of 6.048 um.
 
 The strips along the west and east edges hold the port buffers, so each
 lane's ingress pins face its top-level ports at the same height and the
@@ -426,14 +423,17 @@ only, because their pins are on M4 and must stay horizontal.
 Clock tree
 ----------
 
-Each partition builds its own tree from its one clock pin, and the SRAM clock
-pins hang on the register tree, not on a separate macro tree, so that the
-SRAMs and the flops that feed them are clocked together. The top builds a
-trunk from ``core_clk`` down the middle of the die on M7, at double width and
-spacing. It taps each partition's clock pin in the adjacent channel and is
-balanced to the partitions' insertion delays, taken from their timing views.
-Paths between partitions run flop to flop, so the skew between partitions
-comes straight out of their slack, and the flat timing run measures it.
+Each partition builds its own tree from its one clock pin, with SLVT buffers
+in the lane and LVT in the map, and a skew bound of 20 ps. The SRAM clock pins
+are taken off the tree builder's sinks, because each loads 25 fF. Every SRAM
+then gets a buffer of its own beside its pins, fed from the net one level
+above the nearest leaf, so that it is clocked a little ahead of the registers
+around it and its 50 ps hold at each input costs fewer delay cells. Spare flops
+that the tree builder left on leaves of their own join the nearest leaf that
+clocks working registers. The top's tree is balanced to the partitions'
+insertion delays, which their timing views carry. Paths between partitions run
+flop to flop, so the skew between partitions comes straight out of their
+slack, and the flat timing run measures it.
 ``apb_pclk`` gets its own small tree in the top strip.
 
 Power
@@ -443,7 +443,7 @@ Partitions route on M2 to M6 and the top on M2 to M7. M8 and M9 carry power
 only.
 
 - Partitions have M1 and M2 follow-pin rails, M5 vertical and M6 horizontal straps, power pins on M6, and a macro grid that lands on each SRAM's M4 power pins.
-- The top has M7 straps that drop onto the partitions' M6 straps, and an M8 and M9 mesh. It is fed at the chip's bumps, modelled as 16 um pads on a 50 um pitch for each rail, which are the top's power sources at sign-off.
+- The top has M7 straps that drop onto the partitions' M6 straps, and an M8 and M9 mesh. It is fed at the chip's bumps, modelled as 16 um pads on a 50 um pitch for each rail, which are the top's power sources at sign-off. The two rails form a checkerboard: VDD bumps stand at (25 + 50i, 25 + 50j) um and VSS bumps at (50 + 50i, 50 + 50j) um, and each bump feeds the rail's M9 straps under its pad at three points across it.
 
 The static IR drop limit is 2.5% for each rail in all. We give 2.0% to the
 top and 0.5% to each partition, because most of the drop is in the top's thin
