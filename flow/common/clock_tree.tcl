@@ -89,13 +89,20 @@ dict for {key iterms} $sram_pins {
   foreach iterm $iterms {
     $iterm connect $output
   }
-  # Beyond the pin channel, level with the clock pins; detailed placement legalizes it
+  # Under the pin channel where rows run below the macro, else beyond the pin channel level with
+  # the clock pins; detailed placement legalizes it. Between the lane's payload macros there are
+  # no rows, and buffers placed there were pushed together into one corner, where they dropped
+  # 4 mV on VDD.
   set macro_box [[[block] findInst $name] getBBox]
-  set reach [dbu [expr {$pin_channel + 2.0}]]
-  if {$x < ([$macro_box xMin] + [$macro_box xMax]) / 2} {
-    set x [expr {[$macro_box xMin] - $reach}]
+  set west [expr {$x < ([$macro_box xMin] + [$macro_box xMax]) / 2}]
+  set core [[block] getCoreArea]
+  if {[$macro_box yMin] - [$core yMin] > [dbu 2.0]} {
+    set half [dbu [expr {$pin_channel / 2}]]
+    set x [expr {$west ? [$macro_box xMin] - $half : [$macro_box xMax] + $half}]
+    set y [expr {[$macro_box yMin] - [dbu 1.0]}]
   } else {
-    set x [expr {[$macro_box xMax] + $reach}]
+    set reach [dbu [expr {$pin_channel + 2.0}]]
+    set x [expr {$west ? [$macro_box xMin] - $reach : [$macro_box xMax] + $reach}]
   }
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED

@@ -18,13 +18,21 @@ report_worst_slack -max
 report_worst_slack -min
 
 # TIMING REPAIR
-repair_design
+# A level can leave electrical repair to placement (route_repair_design 0 in its setup)
+if {![info exists route_repair_design]} {
+  set route_repair_design 1
+}
+if {$route_repair_design} {
+  repair_design
+}
 repair_timing -setup -setup_margin $setup_margin
 # Each SRAM input needs 50 ps of hold at every corner, several buffers a pin, so the share of
 # new buffers is raised above the default
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent 50
 # Delay cells are weak, and one on a long wire breaks the slew limit
-repair_design
+if {$route_repair_design} {
+  repair_design
+}
 run_hook post_clock_repair
 detailed_placement
 optimize_mirroring

@@ -14,11 +14,18 @@ run_hook post_global_route
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
-repair_design
+if {![info exists route_repair_design]} {
+  set route_repair_design 1
+}
+if {$route_repair_design} {
+  repair_design
+}
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent 50
 # Delay cells are weak, and one on a long wire breaks the slew limit
-repair_design
+if {$route_repair_design} {
+  repair_design
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/grt_congestion.rpt

@@ -14,27 +14,9 @@ set route_args [list -bottom_routing_layer $min_layer -top_routing_layer $max_la
 detailed_route -output_drc $::env(BUILD_DIR)/route_drc.rpt {*}$route_args
 run_hook post_detailed_route
 
-# REPAIR ON EXTRACTED PARASITICS
-# The last setup and hold misses are mended on the routed design, and only the nets that the
-# repair touched are routed again
-proc extracted_timing {} {
-  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-  write_spef $::env(BUILD_DIR)/route.spef
-  read_spef $::env(BUILD_DIR)/route.spef
-  report_worst_slack -max
-  report_worst_slack -min
-}
-extracted_timing
-global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent 50
-detailed_placement
-global_route -end_incremental
-detailed_route -output_drc $::env(BUILD_DIR)/route_drc.rpt {*}$route_args
-extracted_timing
-
 # LAST VIOLATIONS
-# Nets that the router's report names lose their wires and are routed again, twice at most
+# Nets that the router's report names lose their wires and are routed again, twice at most.
+# Extraction refuses a layout with shorts, so this comes before the timing repair too.
 proc violating_nets {report} {
   set names {}
   set channel [open $report]
@@ -48,18 +30,45 @@ proc violating_nets {report} {
   close $channel
   return $names
 }
-for {set round 1} {$round <= 2} {incr round} {
-  set names [violating_nets $::env(BUILD_DIR)/route_drc.rpt]
-  puts "route repair round $round: [llength $names] nets"
-  if {![llength $names]} break
-  global_route -start_incremental
-  foreach name $names {
-    set net [[block] findNet $name]
-    if {$net eq "NULL"} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+
+proc reroute_violations {} {
+  global route_args
+  for {set round 1} {$round <= 2} {incr round} {
+    set names [violating_nets $::env(BUILD_DIR)/route_drc.rpt]
+    puts "route repair round $round: [llength $names] nets"
+    if {![llength $names]} return
+    global_route -start_incremental
+    foreach name $names {
+      set net [[block] findNet $name]
+      if {$net eq "NULL"} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $::env(BUILD_DIR)/route_drc.rpt {*}$route_args
   }
+}
+reroute_violations
+
+# REPAIR ON EXTRACTED PARASITICS
+# The last setup and hold misses are mended on the routed design, and only the nets that the
+# repair touched are routed again
+proc extracted_timing {} {
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $::env(BUILD_DIR)/route.spef
+  read_spef $::env(BUILD_DIR)/route.spef
+  report_worst_slack -max
+  report_worst_slack -min
+}
+if {[catch extracted_timing message]} {
+  puts "WARNING: routed repair left out, since extraction refused the layout: $message"
+} else {
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent 50
+  detailed_placement
   global_route -end_incremental
   detailed_route -output_drc $::env(BUILD_DIR)/route_drc.rpt {*}$route_args
+  reroute_violations
 }
 write_stage route

@@ -4,14 +4,14 @@ source $flow_dir/common/partitions.tcl
 # North to south: top logic strip, lanes 0 and 1 in R0, the map, lanes 2 and 3 mirrored so
 # that their lookup pins face the map. Partition corners lie on multiples of 2.16 um in y and
 # 0.432 um in x, the common steps of rows, sites and the M3 to M6 tracks, so the partitions'
-# rows and tracks stay in step with the top's. A mirrored lane's M6 pins land on the top's M6
-# tracks (64 nm pitch) only where its corner lies 32 nm past a multiple of 64 nm, so the
-# mirrored lanes stand 2.16 um higher than the rest of the stack and the channel between the
-# map and lane 1 is 2.16 um narrower.
+# rows and tracks stay in step with the top's. A mirrored lane's M4 pins land on the top's M4
+# tracks only where its north edge lies 24 nm past a multiple of 48 nm, so the mirrored lanes
+# stand 1.08 um off the 2.16 um steps of the rest, and the channel between the map and lane 1
+# is 7.56 um to bring lane 1 back onto them. At 5.4 um its lookup bus repeaters overflowed it.
 set width 364.176
-set height 453.6
-set south_margin 4.32
-set channels {6.48 6.48 4.32 6.48 6.48}
+set height 455.76
+set south_margin 3.24
+set channels {6.48 6.48 7.56 6.48 6.48}
 set side_strip 6.048
 lassign $lane_size lane_width lane_height
 lassign $map_size map_width map_height

@@ -56,3 +56,7 @@ set clock_min_layer M4
 
 # ROUTING
 set route_adjustment 0.25
+# The resizer buffers every net into or over a partition for sharper edges, which no limit asks
+# for. At global route that added 10,000 buffers in the channels, and routing overflowed there,
+# so the top repairs only timing after placement.
+set route_repair_design 0

@@ -15,7 +15,10 @@ set short_row 14
 # ROUTING
 set min_layer M2
 set max_layer M6
-set edge_layers {M4 M6}
+# The stream pins take M4 alone. A mirrored lane's pins land on the top's tracks only where its
+# north edge lies 24 nm past a multiple of the M4 pitch and 32 nm past one of the M6 pitch, and
+# no corner on the row grid meets both.
+set edge_layers {M4}
 set face_layers {M5}
 
 # PARASITICS
