@@ -116,9 +116,15 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ([microns [$core dx]] * [microns [$core dy]])}]
-if {$utilization_target ne ""} {
+# The target holds on the routed database. Before the clock tree only its upper bound can be
+# judged, because the tree, hold repair and routing add 3 to 4 points.
+set tree_built [expr {[llength [lsearch -all -glob [lmap inst [[block] getInsts] { $inst getName }] clkbuf_*]] > 0}]
+if {$utilization_target ne "" && $tree_built} {
   verdict [expr {abs($utilization - $utilization_target) <= 2.0}] \
     [format "utilization %.1f%% (target %.0f%% within 2 points)" $utilization $utilization_target]
+} elseif {$utilization_target ne ""} {
+  verdict [expr {$utilization <= $utilization_target + 2.0}] \
+    [format "utilization %.1f%% before the clock tree (target %.0f%% within 2 points after routing)" $utilization $utilization_target]
 } else {
   puts [format "INFO utilization %.1f%%" $utilization]
 }

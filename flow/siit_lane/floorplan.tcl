@@ -2,9 +2,11 @@ source $flow_dir/common/partitions.tcl
 
 # DIE
 lassign $lane_size width height
-# The rows stop one row short of the north and south edges, because a follow-pin rail on the die
-# edge gets no via to the straps and starves its row (6 mV on one VSS rail of the map)
-set edge_row 0.27
+# The rows stop two rows short of the north and south edges, because a follow-pin rail on the die
+# edge gets no via to the straps and starves its row (6 mV on one VSS rail of the map). Two rows
+# keep the rails in step with the top's, whose rails abut the partition's at its east and west
+# edges; one row put VDD against VSS there.
+set edge_row 0.54
 initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $width $height] \
   -core_area [list 0 $edge_row $width [expr {$height - $edge_row}]]
 source $platform/openRoad/make_tracks.tcl
