@@ -1,4 +1,4 @@
-include = "signoff/siit.limits.toml"
+include = ["signoff/siit.limits.toml", "signoff/siit.power.toml"]
 design = "designs/siit.json"
 patience = 3
 

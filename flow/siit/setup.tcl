@@ -9,7 +9,9 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* ICG* *_ASAP7_75
 
 # FLOORPLAN
 set target_utilization {}
-set pin_channel 0.0
+# The rows and follow-pin rails stop 0.216 um (four sites) short of each partition's east and
+# west edges: a rail that reached the edge touched the partition's obstruction, 3,692 shorts.
+set pin_channel 0.216
 set macro_halo 1.0
 set tap_distance 25
 set short_row 0
