@@ -27,7 +27,7 @@ of the sign-off configuration, not here.
      - The first latency table left out the header store write and read (2 cycles) and pipeline flops on the outer lanes' lookup buses (2 cycles), so lanes 0 and 3 took 17 cycles.
      - high
      - The lookup buses get repeaters only (about 100 um, 50 ps on M7). The header builder takes the answers from the response registers when its datagram is next out.
-     - The testbench's latency assertion on every uncontended datagram of every lane and ``FIGURE latency_cycles``. Flat timing across the partitions for the one-cycle lookup buses.
+     - The testbench's latency assertion on every uncontended datagram of every lane and ``FIGURE latency_cycles``. Flat timing across the partitions for the one-cycle lookup buses: run r12 (routed netlists and SPEF) gives lanes 0 and 3 +358.2 and +393.9 ps of setup slack on their request buses at the slow corner.
    * - 3
      - With credits per lane and bank, a bank queue of 8 gave each lane 2 entries, and an 8-cycle credit loop held the outer lanes to 0.51 lookups per cycle against the 0.60 that line rate needs.
      - high
@@ -56,13 +56,13 @@ of the sign-off configuration, not here.
    * - 8
      - The cores were sized so that synthesized area lands on 46% and 52%, but the target is read on the routed database, where hold buffers at about 900 SRAM inputs per lane, spares and the usual growth give 48 to 49% in a lane and 53% in the map.
      - high
-     - Cores are sized for synthesis area x 1.1, plus hold buffers at the SRAM inputs, plus 3.5% spares. Lanes are 290 x 57.8 um, the map 290 x 94.8 um, the top about 300 x 375 um.
-     - The outlines of the floorplan scripts, and the utilization script on each routed database against the target within 2 points.
+     - Cores were first sized for synthesis area x 1.1, plus hold buffers at the SRAM inputs, plus 3.5% spares, and then solved again from the first routed areas, which also hold about 10,000 delay cells at the lane's inputs. Lanes are 352.08 x 79.92 um, the map 352.08 x 86.40 um, the top 364.176 x 455.76 um.
+     - The outlines of the floorplan scripts, and the target check on each routed database against the target within 2 points: run r12 gives 47.35% in the lane and 52.36% in the map.
    * - 9
      - Feeding the top at every M9 strap hides its drop. At about 1.6 W/mm2 with bumps 50 um apart, ASAP7's thin M9 drops 1.3 to 2.7%, against a top share of 1.0%.
      - medium
      - The top is fed at modelled bumps (16 um pads on a 50 um pitch for each rail). The split is 2.0% at the top and 0.5% in each partition.
-     - Sign-off IR drop at every level, with the top's bump sources in its configuration.
+     - Sign-off IR drop at every level, with the top's bump sources (generated from its routed DEF) in its configuration, in the sign-off runs of r12.
    * - 10
      - A DF-set fragment (MF set, offset 0, ``TL`` 1,476, path MTU 1,500) left A0 with no fragment header, because the flag was "DF clear", so its identification and offset were lost. In B0 it gained the 28 bytes of a fragment header while the DF check still compared ``TL + 20`` and passed, so 1,504 bytes left on a 1,500-byte path.
      - high

@@ -469,12 +469,16 @@ Clock gates are ICG cells behind a wrapper, with the test enable on
 Spare cells and stepping B0
 ---------------------------
 
-Spare clusters of mixed gates and scan flops are placed on a grid after global
-placement at every level. In A0 they hold 3.5% of cell area, so B0 still
-leaves 3% unused. No cell centre lies more than 25 um from a cluster centre.
-In a lane 58 um tall, two rows of clusters at a 40 um pitch meet that. Spare
-flops carry no dont_touch, so the tree builder hangs them on existing leaves.
-Every spare input is tied through a tie cell, so B0 only rewires metal.
+Spare clusters of mixed gates and scan flops are placed on a grid at every
+level, after global placement in the partitions and after placement repair at
+the top, whose port buffers double its cell area. They are sized at 4.5% of the
+cell area in the partitions and 4% at the top, so that at least 3.5% stands in
+the routed A0 databases and B0 still leaves 3% unused. No cell centre lies
+more than 25 um from a cluster centre, which rows of clusters 40 um apart meet.
+Spare flops carry no dont_touch, so the tree builder hangs them on its leaves,
+and any that it leaves on a leaf of spares alone join the nearest leaf that
+clocks working registers. Every spare input is tied through a tie cell, so B0
+only rewires metal.
 
 B0 changes two pieces of logic, both written above:
 
@@ -484,3 +488,11 @@ B0 changes two pieces of logic, both written above:
 B0 adds, removes, moves and resizes no instance and changes no clock net. It
 is a script on the routed A0 databases, with its RTL and testbench changes as
 patches.
+
+RTL freeze
+----------
+
+The RTL of revision A0 is frozen at commit 50fc504, after the first routed
+pass of every level (run record "First routed pass of every level"). From here an RTL change
+needs a reason from a report, a review row or a failing test, and its commit
+names that reason.

@@ -14,3 +14,14 @@ r06,2026-12-23,7205d6e,siit_lane,placement,53.4,0,,,,8087,44005,placement-correc
 r06,2026-12-23,7205d6e,siit_map,placement,88.4,0,,,,3836,21430,placement-corrected-outlines.rst
 r06,2026-12-23,7205d6e,siit,placement,76.6,0,,173 to 0,,2480,15685,placement-corrected-outlines.rst
 r07,2026-12-23,a6292cf,siit_lane,placement,48.8,0,,,,8102,45342,ci-run.rst
+r08,2026-12-23,5593527,siit_lane,route (first outline),-4.5,-67.9,-7.7,,3,9301,60008,first-routed-pass.rst
+r08,2026-12-23,5593527,siit_map,route (first outline),7.9,0,8.5,,0,,,first-routed-pass.rst
+r09,2026-12-23,5593527,siit_map,sign-off (first outline; FAIL),-0.3,-0.3,4.4,,,4179,,first-routed-pass.rst
+r10,2026-12-23,d5715dc,siit_lane,route,19.7,0,11.9,,0,9298,60531,first-routed-pass.rst
+r10,2026-12-23,d5715dc,siit_map,route,14.8,0,10.7,,0,4454,29920,first-routed-pass.rst
+r10,2026-12-23,d5715dc,siit_map,sign-off (PASS),17.7,0,9.1,,0,4246,,first-routed-pass.rst
+r11,2026-12-23,2dda4e5,siit,route (failed),,,,381% at one channel,15476,,,first-routed-pass.rst
+r12,2026-12-23,d639394,siit_lane,route,8.3,0,12.0,,0,9340,61030,first-routed-pass.rst
+r12,2026-12-23,d639394,siit_map,route,17.0,0,10.1,,0,4493,30479,first-routed-pass.rst
+r12,2026-12-23,d639394,siit,route,36.3,0,9.8,,0,3290,28442,first-routed-pass.rst
+r12,2026-12-23,d639394,flat,flat timing,24.3,0,9.5,,,,303041,first-routed-pass.rst
