@@ -56,7 +56,7 @@ of the sign-off configuration, not here.
    * - 8
      - The cores were sized so that synthesized area lands on 46% and 52%, but the target is read on the routed database, where hold buffers at about 900 SRAM inputs per lane, spares and the usual growth give 48 to 49% in a lane and 53% in the map.
      - high
-     - Cores were first sized for synthesis area x 1.1, plus hold buffers at the SRAM inputs, plus 3.5% spares, and then solved again from the first routed areas, which also hold about 10,000 delay cells at the lane's inputs. Lanes are 352.08 x 79.92 um, the map 352.08 x 86.40 um, the top 364.176 x 455.76 um.
+     - Cores were first sized for synthesis area x 1.1, plus hold buffers at the SRAM inputs, plus 3.5% spares, and then solved again from the first routed areas, which also hold 11,670 delay cells in the lane, mostly for its inputs. Lanes are 352.08 x 79.92 um, the map 352.08 x 86.40 um, the top 364.176 x 455.76 um.
      - The outlines of the floorplan scripts, and the target check on each routed database against the target within 2 points: run r12 gives 47.35% in the lane and 52.36% in the map.
    * - 9
      - Feeding the top at every M9 strap hides its drop. At about 1.6 W/mm2 with bumps 50 um apart, ASAP7's thin M9 drops 1.3 to 2.7%, against a top share of 1.0%.

@@ -364,7 +364,7 @@ routed database. The first outlines came from the placed cell area plus 5%
 added far more: every partition input is timed from the mean clock arrival
 with a minimum delay of 0, and the 5% derates on about 280 ps of insertion
 delay leave each input register 40 to 60 ps short of hold, so the lane takes
-about 10,000 delay cells. With those, the lane reached 49.4% in its first
+about 9,000 to 12,000 delay cells. With those, the lane reached 49.4% in its first
 outline. The outlines now come from the routed areas:
 
 =====  ==============  ==========  ======================  ===========

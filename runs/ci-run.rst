@@ -22,3 +22,11 @@ The surviving lane mutants are the lost resets of ``end_push`` and
 from their sources before they matter, a bit of ``sent_src`` and the
 ``lkq_key`` load enable, which change nothing at the ports, and a term of the
 UDP checksum window that no datagram reaches. Each was read, not proved.
+
+Run r13 repeated the CI run on a fresh clone of commit e7c9fb7, which adds the
+coverage check at every level and keeps the lane's equivalence check on its
+placed netlist. It passed in 18 minutes. Lines and branches covered: lane
+100% and 99.7%, map 100% and 100%, top 99.8% and 99.5%. Mutants caught, all
+and control: lane 26 of 30 and 19 of 20, map 29 and 19, top 26 and 19. The
+uncovered lines are an APB error case of the register block and one condition
+of the ingress.

@@ -94,7 +94,8 @@ passed.
 Open after r12:
 
 - 303,041 placed cells over the levels, 2.48 times the estimate of 122,000.
-  About 10,000 of the lane's 61,030 cells are hold delay cells at its inputs
-  (see above), and the lane's logic was 1.6 times its estimate at synthesis.
+  Hold repair inserted 11,763 of the lane's 61,030 cells (11,670 of them delay
+  cells), mostly for its inputs (see above), and the lane's logic was 1.6 times
+  its estimate at synthesis.
 - The lane holds 49 spare clusters of 3.75% of its cell area, the map 3.66%
   and the top 3.53%, against 3.5% placed for stepping B0.

@@ -25,3 +25,4 @@ r12,2026-12-23,d639394,siit_lane,route,8.3,0,12.0,,0,9340,61030,first-routed-pas
 r12,2026-12-23,d639394,siit_map,route,17.0,0,10.1,,0,4493,30479,first-routed-pass.rst
 r12,2026-12-23,d639394,siit,route,36.3,0,9.8,,0,3290,28442,first-routed-pass.rst
 r12,2026-12-23,d639394,flat,flat timing,24.3,0,9.5,,,,303041,first-routed-pass.rst
+r13,2026-12-23,e7c9fb7,all,CI from a clean clone (18 min; coverage and mutants),,,,,,,,ci-run.rst

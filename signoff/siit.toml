@@ -49,3 +49,8 @@ name = "siit_map"
 lef = "build/siit_map/siit_map.lef"
 gds = "build/siit_map/final.gds"
 lib = { slow = "build/siit_map/siit_map.slow.lib", typical = "build/siit_map/siit_map.typical.lib", fast = "build/siit_map/siit_map.fast.lib" }
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "every register is a 32-bit word at a word-aligned address, so the byte address bits 1 and 0 are not decoded"
