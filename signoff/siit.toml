@@ -34,6 +34,23 @@ stage = "layout"
 reason = "scan chains are stitched by location after global placement"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.request", "u_regs.core_ack"]
+reason = "four-phase request and acknowledge between the APB and core clocks, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.request_address", "u_apb.request_write", "u_apb.request_wdata"]
+to = ["u_regs.select_bank", "u_regs.select_config", "u_regs.select_lane", "u_regs.access_write", "u_regs.access_wdata"]
+reason = "the APB side loads the request fields a cycle before the request rises and holds them until the acknowledge falls; the core side takes them under the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.core_rdata", "u_regs.core_error"]
+to = ["u_apb.apb_prdata", "u_apb.apb_pslverr"]
+reason = "the core side holds the read data and error while its acknowledge is high; the APB side takes them under the synchronized acknowledge"
+
+[[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "apb_presetn"]
 reason = "asynchronous reset pins, each synchronized to its own clock"
