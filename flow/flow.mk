@@ -83,6 +83,7 @@ build/$(1)/final.odb: build/$(1)/route.odb $$(call stamped,flow/common/final.tcl
 build/$(1)/final.gds: build/$(1)/final.def $$(call stamped,flow/common/gds.py) $$(if $$(filter siit,$(1)),$$(BLOCK_GDS))
 	$$(PYTHON_KLAYOUT) flow/common/gds.py --def $$< --top $(1) --tech $$(KLAYOUT_TECH) \
 		--lef $$(call cell_lefs,$(1)) --gds $$(call cell_gds,$(1)) --allow-empty 'fake.*' \
+		$$(if $$(filter siit,$(1)),--blocks $$(PARTITIONS)) \
 		--out $$@ > build/$(1)/gds.log 2>&1 || { tail -20 build/$(1)/gds.log; exit 1; }
 
 floorplan-$(1): build/$(1)/floorplan.odb build/$(1)/floorplan.png

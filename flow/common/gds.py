@@ -11,6 +11,7 @@ parser.add_argument("--tech", required=True, help="KLayout technology file of th
 parser.add_argument("--lef", nargs="+", required=True, help="technology LEF first")
 parser.add_argument("--gds", nargs="+", required=True, help="cell and block layouts to merge")
 parser.add_argument("--allow-empty", default="", help="regular expression of cells with no layout")
+parser.add_argument("--blocks", nargs="*", default=[], help="hardened blocks placed by the DEF")
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
 
@@ -37,6 +38,20 @@ for cell in layout.each_cell():
         cell.clear()
 for gds in args.gds:
     layout.read(gds)
+
+# MIRRORED BLOCKS
+# The DEF reader places a mirrored block at its DEF location without the offset of its height,
+# so the block's outline would hang below it. Each block instance is moved back so that its
+# outline starts at its DEF location.
+for inst in list(top.each_inst()):
+    if inst.cell.name not in args.blocks:
+        continue
+    box = inst.dbbox()
+    place = inst.dcplx_trans.disp
+    shift = db.DVector(place.x - box.left, place.y - box.bottom)
+    if shift.x or shift.y:
+        inst.transform(db.DCplxTrans(shift))
+        print(f"gds: {inst.cell.name} at {place.x:.3f} {place.y:.3f} moved by {shift.x:.3f} {shift.y:.3f}")
 
 merged = db.Layout()
 merged.dbu = layout.dbu
