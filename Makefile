@@ -69,11 +69,13 @@ synth_env = SYNTH_TOP=$(1) SYNTH_OUT=build/$(1) SYNTH_SDC=constraints/$(1).func.
 define synth_rules
 build/$(1)/synth.v: $$(call stamped,$$(RTL_$(1)) $$(wildcard designs/$(1).json) constraints/$(1).func.sdc $$(SYNTH_SCRIPT))
 	@mkdir -p build/$(1)
-	@if [ -f $$@ ]; then cp -p $$@ $$@.previous; fi
 	$$(call synth_env,$(1)) $$(SYNTH_RUN) > build/$(1)/synth.log 2>&1 || { tail -20 build/$(1)/synth.log; exit 1; }
-	@# A netlist equal to the last one keeps its date, so that the layout is not redone
-	@if [ -f $$@.previous ] && cmp -s $$@ $$@.previous; then mv $$@.previous $$@; echo "$$@ unchanged"; else rm -f $$@.previous; fi
 	@cat build/$(1)/synth_counts.txt
+
+# The layout depends on this stamp of the netlist, so that a netlist equal to the last one does
+# not redo the layout
+build/$(1)/synth.v.sha: build/$(1)/synth.v
+	@sha256sum $$< | cmp -s - $$@ 2>/dev/null || sha256sum $$< > $$@
 
 synth-$(1): build/$(1)/synth.v
 

@@ -47,7 +47,7 @@ cell_gds = $(foreach vt,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.
 	$(if $(filter siit,$(1)),$(BLOCK_GDS))
 
 define layout_rules
-build/$(1)/floorplan.odb: build/$(1)/synth.v $$(call stamped,$$(LAYOUT_SDC_$(1)) flow/$(1)/setup.tcl \
+build/$(1)/floorplan.odb: build/$(1)/synth.v.sha $$(call stamped,$$(LAYOUT_SDC_$(1)) flow/$(1)/setup.tcl \
 		flow/$(1)/floorplan.tcl $$(FLOW_COMMON) $$(FLOORPLAN_SCRIPTS)) $$(if $$(filter siit,$(1)),$$(BLOCK_VIEWS))
 	$$(call layout_run,$(1),floorplan)
 
