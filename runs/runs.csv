@@ -26,3 +26,6 @@ r12,2026-12-23,d639394,siit_map,route,17.0,0,10.1,,0,4493,30479,first-routed-pas
 r12,2026-12-23,d639394,siit,route,36.3,0,9.8,,0,3290,28442,first-routed-pass.rst
 r12,2026-12-23,d639394,flat,flat timing,24.3,0,9.5,,,,303041,first-routed-pass.rst
 r13,2026-12-23,e7c9fb7,all,CI from a clean clone (18 min; coverage and mutants),,,,,,,,ci-run.rst
+r12,2026-12-23,d639394,siit_lane,sign-off (PASS),1.2,0,11.4,,0,9262,,signoff-r12.rst
+r12,2026-12-23,d639394,siit_map,sign-off (PASS),17.7,0,10.8,,0,4387,,signoff-r12.rst
+r12,2026-12-23,60d0686,siit,sign-off (FAIL: ir drc levels; open: clocks electrical),8.2,0,8.6,,34746 (V6),3070,,signoff-r12.rst

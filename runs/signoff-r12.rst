@@ -36,5 +36,30 @@ siit_map
 - port registers within 0.034401 ns of the mean clock arrival; clock slew 32.733 ps at TT
 - 59.93 mW on the workload run at TT
 
-Both levels ran with the RTL of commit 50fc504. The mutant survivors are those
+siit
+----
+
+The top's full runs found, in this order, what the pending list now holds:
+
+::
+
+    FAIL  structure    unread apb_paddr[1:0]                 (listed under [[allow]])
+    FAIL  crossings    448 crossings of the APB handshake    (listed as [[crossing]])
+    FAIL  electrical   slew/func/SS: 4 pins over; worst load_slew53042/A 0.3473 ns (at most 0.32)
+    FAIL  clocks       slew/func/TT: 85.343 ps (at most 60), spare_0_3/CLK; 19 of 2278 pins over
+    FAIL  ir           drop/VDD: 3.7104 % (at most 2); drop/VSS: 4.535 % (at most 2)
+    FAIL  lvs          u_lane2, u_lane3 not at their place in the GDS (mirrored blocks; merge fixed)
+    FAIL  drc          rule/V6.S.1-2-3: 34746 of 'Min. spacing between V6 : 45nm'
+    PASS  slack        36 of 36 items passed
+    PASS  routing      5 of 5 items passed
+
+- setup 0.008182 ns, hold 0.008591 ns (the partitions by their timing views)
+- 24,660 timed endpoints, 14 exceptions over 456 endpoints
+
+The second run, after the GDS fix, passed LVS but could not count the
+partitions' power: their GDS files had been written again, so no run of their
+own had judged them (levels), and its IR drop of 0.42% and 0.61% left out the
+partitions. The partitions' runs were then repeated on the new files.
+
+Both partitions ran with the RTL of commit 50fc504. The mutant survivors are those
 of the CI run (see the CI run record).

@@ -1,4 +1,19 @@
 name,figure,value
+siit,bench_lane_mpps,374.16
+siit,bench_latency_cycles,15
+siit,cell_area_um2,3069.69
+siit,core_area_um2,165977
+siit,die_area_um2,165977
+siit,excepted_endpoints,456
+siit,exceptions,14
+siit,hold_slack_ns,0.008591
+siit,max_delays_ns,0.8
+siit,period_ns,0.8889
+siit,power_mw,6.44818
+siit,setup_slack_ns,0.008182
+siit,synth_cells,8003
+siit,timed_endpoints,24660
+siit,wire_length_um,540717
 siit_lane,bench_lane_mpps,374.16
 siit_lane,bench_latency_cycles,15
 siit_lane,cell_area_um2,9261.7
