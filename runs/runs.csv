@@ -29,3 +29,5 @@ r13,2026-12-23,e7c9fb7,all,CI from a clean clone (18 min; coverage and mutants),
 r12,2026-12-23,d639394,siit_lane,sign-off (PASS),1.2,0,11.4,,0,9262,,signoff-r12.rst
 r12,2026-12-23,d639394,siit_map,sign-off (PASS),17.7,0,10.8,,0,4387,,signoff-r12.rst
 r12,2026-12-23,60d0686,siit,sign-off (FAIL: ir drc levels; open: clocks electrical),8.2,0,8.6,,34746 (V6),3070,,signoff-r12.rst
+r14,2026-12-23,8b81c1f,siit_lane,sign-off again on the rewritten GDS (PASS),1.2,0,11.4,,0,9262,,signoff-r12.rst
+r14,2026-12-23,8b81c1f,siit_map,sign-off again on the rewritten GDS (PASS),17.7,0,10.8,,0,4387,,signoff-r12.rst
