@@ -31,3 +31,4 @@ r12,2026-12-23,d639394,siit_map,sign-off (PASS),17.7,0,10.8,,0,4387,,signoff-r12
 r12,2026-12-23,60d0686,siit,sign-off (FAIL: ir drc levels; open: clocks electrical),8.2,0,8.6,,34746 (V6),3070,,signoff-r12.rst
 r14,2026-12-23,8b81c1f,siit_lane,sign-off again on the rewritten GDS (PASS),1.2,0,11.4,,0,9262,,signoff-r12.rst
 r14,2026-12-23,8b81c1f,siit_map,sign-off again on the rewritten GDS (PASS),17.7,0,10.8,,0,4387,,signoff-r12.rst
+r14,2026-12-23,8b81c1f,siit,sign-off (OPEN: ir drc clocks electrical pending),8.2,0,8.6,,34746 (V6),3070,,signoff-r12.rst

@@ -59,7 +59,10 @@ The top's full runs found, in this order, what the pending list now holds:
 The second run, after the GDS fix, passed LVS but could not count the
 partitions' power: their GDS files had been written again, so no run of their
 own had judged them (levels), and its IR drop of 0.42% and 0.61% left out the
-partitions. The partitions' runs were then repeated on the new files.
+partitions. The partitions' runs were then repeated on the new files (r14, both PASS), and
+the top's run after them (r14) ended ``SIGNOFF OPEN siit: 25 passed; open: ir,
+drc, clocks, electrical``, with IR again at 3.7104% and 4.535% and every other
+miss as above, each on the pending list.
 
 Both partitions ran with the RTL of commit 50fc504. The mutant survivors are those
 of the CI run (see the CI run record).

@@ -9,7 +9,7 @@ siit,exceptions,14
 siit,hold_slack_ns,0.008591
 siit,max_delays_ns,0.8
 siit,period_ns,0.8889
-siit,power_mw,6.44818
+siit,power_mw,388.91
 siit,setup_slack_ns,0.008182
 siit,synth_cells,8003
 siit,timed_endpoints,24660
