@@ -29,12 +29,15 @@ if {$level_kind eq "partition"} {
   add_pdn_connect -grid sram -layers {M4 M5}
 } else {
   # TOP STRAPS AND MESH
-  # M7 straps run north to south over the partitions; the cut pitches keep the via arrays of
-  # M6 to M7 and M8 to M9 within the kit's spacing rules.
+  # M7 straps run north to south over the partitions. M8 and M9 carry power alone, so their
+  # straps stand as close as the kit's wide-metal spacing (1.0 um) allows: 1.7 um of each rail in
+  # every 5.4 um. At 1.6 um in every 10.8 um the mesh dropped 12 mV (VDD) and 21 mV (VSS)
+  # between bumps 50 um apart (run r12). The cut pitches keep the via arrays of M6 to M7 (also
+  # within the rails' stacks up to M7) and of M8 to M9 within the kit's spacing rules.
   add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.7
-  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 2.7
-  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 5.4
-  add_pdn_connect -grid core -layers {M2 M7}
+  add_pdn_stripe -grid core -layer M8 -width 1.7 -spacing 1.0 -pitch 5.4 -offset 1.35
+  add_pdn_stripe -grid core -layer M9 -width 1.7 -spacing 1.0 -pitch 5.4 -offset 1.35
+  add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.078 0.078}
   add_pdn_connect -grid core -layers {M7 M8}
   add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
