@@ -26,10 +26,12 @@ proc finish {} {
 # Utilization in points of the core, shares in percent, distances in um. The strip for the top's
 # own logic along the north edge (12.96 um, the specification, section Floorplan) is not a plain
 # channel.
+# A spare flop farther than spare_leaf_reach from every leaf that clocks functional registers may
+# keep a leaf of its own, as the flow leaves it (the top's side strips and south margin).
 switch $level {
-  siit_lane { set utilization_target 46.0 }
-  siit_map  { set utilization_target 52.0 }
-  siit      { set utilization_target {} }
+  siit_lane { set utilization_target 46.0; set spare_leaf_reach {} }
+  siit_map  { set utilization_target 52.0; set spare_leaf_reach {} }
+  siit      { set utilization_target {}; set spare_leaf_reach 40.0 }
   default {
     verdict 0 "no targets for level $level"
     finish
@@ -224,7 +226,10 @@ if {!$cluster_count || ![llength $logic_points]} {
 
 # SPARE FLOP CLOCKS
 # A spare flop must hang on a leaf of the clock tree that also clocks functional registers or
-# macros. A flop still clocked straight from a port means no tree is built yet, and fails.
+# macros. A flop still clocked straight from a port means no tree is built yet, and fails. Where
+# the level has a spare_leaf_reach, a flop on a leaf of its own passes if that leaf is driven by
+# a cell and no leaf that clocks functional registers has its driver within the reach (distance
+# along x plus y from the flop's clock pin to the driver's corner, as the flow measures it).
 set register_masters {}
 proc is_register {master} {
   set name [$master getName]
@@ -245,6 +250,31 @@ set on_leaf 0
 set unclocked {}
 set from_port {}
 set alone {}
+set far 0
+set working_drivers {}
+if {$spare_leaf_reach ne ""} {
+  foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    foreach other [$net getITerms] {
+      set owner [$other getInst]
+      if {[$other isInputSignal] && [$other getSigType] eq "CLOCK" && ![is_spare $owner] && [is_register [$owner getMaster]]} {
+        lappend working_drivers [$driver getInst]
+        break
+      }
+    }
+  }
+}
+proc beyond_reach {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  foreach driver $::working_drivers {
+    set box [$driver getBBox]
+    if {[microns [expr {abs([$box xMin] - $x) + abs([$box yMin] - $y)}]] <= $::spare_leaf_reach} {
+      return 0
+    }
+  }
+  return 1
+}
 dict for {cluster members} $clusters {
   foreach inst $members {
     if {![[$inst getMaster] isSequential]} continue
@@ -275,18 +305,23 @@ dict for {cluster members} $clusters {
     }
     if {$sinks} {
       incr on_leaf
+    } elseif {$spare_leaf_reach ne "" && [$net getFirstOutput] ne "NULL" && [beyond_reach $clock]} {
+      incr far
     } else {
       lappend alone "[$inst getName] ([$net getName])"
     }
   }
 }
 set text "$on_leaf of $flops spare flops share a clock leaf with functional registers"
+if {$spare_leaf_reach ne ""} {
+  append text ", $far on leaves of their own beyond $spare_leaf_reach um of every working leaf"
+}
 append text ", [llength $unclocked] unclocked, [llength $alone] on a net of their own"
 append text ", [llength $from_port] clocked straight from a port"
 if {[llength $from_port]} { append text " (no clock tree)" }
 set examples [lrange [concat $unclocked $alone $from_port] 0 2]
 if {[llength $examples]} { append text ": [join $examples {, }]" }
-verdict [expr {$flops > 0 && $on_leaf == $flops}] $text
+verdict [expr {$flops > 0 && $on_leaf + $far == $flops}] $text
 
 # CHANNELS
 # Gaps between partition boxes that face each other, and between each partition and the die

@@ -36,12 +36,14 @@ check-targets-fault:
 	@mkdir -p $(FAULT_DIR) && rm -f $(FAULT_DIR)/missing.odb
 	$(call fault_case,targets_fault_lane,build/siit_lane/$(FAULT_STAGE).odb) > $(FAULT_DIR)/lane_cases.log 2>&1 || { tail -20 $(FAULT_DIR)/lane_cases.log; exit 1; }
 	$(call fault_case,targets_fault_top,build/siit/$(FAULT_STAGE).odb) > $(FAULT_DIR)/top_cases.log 2>&1 || { tail -20 $(FAULT_DIR)/top_cases.log; exit 1; }
+	$(call fault_case,targets_fault_top_clock,build/siit/cts.odb) > $(FAULT_DIR)/top_clock_cases.log 2>&1 || { tail -20 $(FAULT_DIR)/top_clock_cases.log; exit 1; }
 	$(call fault_reject,siit_lane_utilization,$(call target_check,siit_lane,$(FAULT_DIR)/siit_lane_utilization.odb),^FAIL utilization)
 	$(call fault_reject,siit_lane_slvt,$(call target_check,siit_lane,$(FAULT_DIR)/siit_lane_slvt.odb),^FAIL SLVT share)
 	$(call fault_reject,siit_lane_spares,$(call target_check,siit_lane,$(FAULT_DIR)/siit_lane_spares.odb),^FAIL unused spares)
 	$(call fault_reject,siit_lane_cluster,$(call target_check,siit_lane,$(FAULT_DIR)/siit_lane_cluster.odb),^FAIL [1-9][0-9]* of [0-9]+ cells over 25 um)
 	$(call fault_reject,siit_lane_clock,$(call target_check,siit_lane,$(FAULT_DIR)/siit_lane_clock.odb),^FAIL .* 1 unclocked. 1 on a net of their own. 0 clocked straight)
-	$(call fault_reject,siit_channel,$(call target_check,siit,$(FAULT_DIR)/siit_channel.odb),^FAIL channel from (u_lane1 to u_map|u_map to u_lane1) 12.96 um)
+	$(call fault_reject,siit_clock,$(call target_check,siit,$(FAULT_DIR)/siit_clock.odb),^FAIL .* beyond 40.0 um of every working leaf, 0 unclocked, 1 on a net of their own)
+	$(call fault_reject,siit_channel,$(call target_check,siit,$(FAULT_DIR)/siit_channel.odb),^FAIL channel from (u_lane1 to u_map|u_map to u_lane1) 14.04 um)
 	$(call fault_reject,siit_lanes,$(call totals_check,build/siit_lane/$(FAULT_STAGE).odb build/siit_map/$(FAULT_STAGE).odb $(FAULT_DIR)/siit_lanes.odb),^FAIL 53 macros)
 	$(call fault_reject,missing_level,$(call target_check,siit_map,$(FAULT_DIR)/missing.odb),^FAIL database .* can.t be read)
 	$(call fault_reject,other_level,$(call target_check,siit_map,build/siit_lane/$(FAULT_STAGE).odb),^FAIL database .* holds siit_lane)

@@ -114,6 +114,9 @@ global_connect
 # The tree builder clusters some spare flops onto leaves of their own, or with clock gates only.
 # Each of those joins the nearest leaf that clocks working registers, so that a change in stepping B0 finds its flop on
 # an existing leaf. Hung on afterwards as a group, they broke the clock slew limit.
+# A level may set spare_leaf_reach (um): a spare flop farther than that from every working leaf
+# keeps the tree builder's leaf. At the top, spares in the side strips and the south margin
+# moved onto leaves up to 120 um away, and their clock slew reached 85 ps (run r12).
 proc spare_only {net} {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
@@ -135,6 +138,7 @@ foreach inst [[block] getInsts] {
   }
 }
 set moved_spares 0
+set kept_spares 0
 foreach inst [[block] getInsts] {
   if {![string match spare_* [$inst getName]] || ![[$inst getMaster] isSequential]} continue
   set clock [$inst findITerm CLK]
@@ -147,11 +151,15 @@ foreach inst [[block] getInsts] {
       set best [list $distance $leaf]
     }
   }
+  if {[info exists spare_leaf_reach] && [lindex $best 0] > [dbu $spare_leaf_reach]} {
+    incr kept_spares
+    continue
+  }
   $clock disconnect
   $clock connect [[[lindex $best 1] findITerm Y] getNet]
   incr moved_spares
 }
-puts "spare flops moved onto working leaves: $moved_spares"
+puts "spare flops moved onto working leaves: $moved_spares; kept on their own leaves beyond reach: $kept_spares"
 
 # Leaf buffers left without loads go
 foreach inst [[block] getInsts] {

@@ -2,7 +2,8 @@ set input $::env(FAULT_INPUT)
 set output $::env(FAULT_DIR)
 
 # CHANNEL
-# Lanes 0 and 1 moved north by one channel, which doubles the channel between lane 1 and the map
+# Lanes 0 and 1 moved north by one channel (6.48 um), which widens the channel between lane 1 and
+# the map from 7.56 to 14.04 um
 read_db $input
 set block [ord::get_db_block]
 set step [expr {round(6.48 * [$block getDbUnitsPerMicron])}]
