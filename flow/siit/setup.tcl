@@ -62,3 +62,7 @@ set route_adjustment 0.25
 # for. At global route that added 10,000 buffers in the channels, and routing overflowed there,
 # so the top repairs only timing after placement.
 set route_repair_design 0
+# Nets over 90% of the library's slew limit of 320 ps at global route get a buffer by their driver
+set slow_net_limit 288
+set slew_limit 320
+set slow_net_buffer BUFx6f_ASAP7_75t_L
