@@ -409,6 +409,13 @@ crosses the inner lane beside the inner lane's bus. Repeaters for these buses,
 and the pipeline flops of the configuration and counter buses, stand in the
 channels.
 
+The top repairs slew, load and wire length at placement only. Repair after
+the tree also buffered, for sharper edges that no limit asks for, every net
+into or over a partition (7,210 and 3,165 buffers) and overflowed the channels.
+At global route the top instead buffers only the nets with a pin over 90% of
+the slew limit, each with one buffer halfway to its farthest slow pin, or at
+the pin of a partition that drives the net.
+
 Inside a lane the eight payload macros stand in a row along the edge away from
 the map, each in R0 with its pins facing west into a 5 um pin channel. The
 header macro sits in the east third beside the header builder, with the
@@ -430,7 +437,10 @@ then gets a buffer of its own beside its pins, fed from the net one level
 above the nearest leaf, so that it is clocked a little ahead of the registers
 around it and its 50 ps hold at each input costs fewer delay cells. Spare flops
 that the tree builder left on leaves of their own join the nearest leaf that
-clocks working registers. The top's tree is balanced to the partitions'
+clocks working registers. At the top, a spare flop more than 40 um from every
+such leaf (in the side strips and the south margin) keeps the tree builder's
+leaf: moved onto working leaves up to 120 um away, such flops saw 85 ps of
+clock slew against the limit of 60. The top's tree is balanced to the partitions'
 insertion delays, which their timing views carry. Paths between partitions run
 flop to flop, so the skew between partitions comes straight out of their
 slack, and the flat timing run measures it.
@@ -443,7 +453,8 @@ Partitions route on M2 to M6 and the top on M2 to M7. M8 and M9 carry power
 only.
 
 - Partitions have M1 and M2 follow-pin rails, M5 vertical and M6 horizontal straps, power pins on M6, and a macro grid that lands on each SRAM's M4 power pins.
-- The top has M7 straps that drop onto the partitions' M6 straps, and an M8 and M9 mesh. It is fed at the chip's bumps, modelled as 16 um pads on a 50 um pitch for each rail, which are the top's power sources at sign-off. The two rails form a checkerboard: VDD bumps stand at (25 + 50i, 25 + 50j) um and VSS bumps at (50 + 50i, 50 + 50j) um, and each bump feeds the rail's M9 straps under its pad at three points across it.
+- The top has M7 straps (0.544 um, a pair every 10.8 um) that drop onto the partitions' M6 straps, and an M8 and M9 mesh with 1.7 um of each rail in every 5.4 um, as close as the kit's spacing of wide metal (1.0 um) allows; no signal uses M8 or M9. The via arrays of M6 to M7 (also in the rails' stacks from M2) stand at a 78 nm cut pitch and those of M8 to M9 at 114 nm, for the kit's via spacing rules. It is fed at the chip's bumps, modelled as 16 um pads on a 50 um pitch for each rail, which are the top's power sources at sign-off. The two rails form a checkerboard: VDD bumps stand at (25 + 50i, 25 + 50j) um and VSS bumps at (50 + 50i, 50 + 50j) um, and each bump feeds the rail's M9 straps under its pad at three points across it.
+- The top's grid analysis draws a partition's current at the middle of each of its supply pin shapes. The LEF abstract therefore writes each M6 supply strap as abutting 2.16 um pieces, one for each M5 strap under it, where the current leaves M6; the metal is the same. Written as one shape across the partition, each strap took its current at its middle, and the top's drop gathered in the middle of the die (3.7% and 4.5% in run r12; 0.53% and 0.48% with the pieces and the denser mesh, run r16).
 
 The static IR drop limit is 2.5% for each rail in all. We give 2.0% to the
 top and 0.5% to each partition, because most of the drop is in the top's thin
@@ -477,7 +488,8 @@ the routed A0 databases and B0 still leaves 3% unused. No cell centre lies
 more than 25 um from a cluster centre, which rows of clusters 40 um apart meet.
 Spare flops carry no dont_touch, so the tree builder hangs them on its leaves,
 and any that it leaves on a leaf of spares alone join the nearest leaf that
-clocks working registers. Every spare input is tied through a tie cell, so B0
+clocks working registers, unless at the top that leaf is more than 40 um away
+(see Clock tree). Every spare input is tied through a tie cell, so B0
 only rewires metal.
 
 B0 changes two pieces of logic, both written above:
