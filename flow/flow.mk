@@ -54,7 +54,10 @@ build/$(1)/floorplan.odb: build/$(1)/synth.v.sha $$(call stamped,$$(LAYOUT_SDC_$
 build/$(1)/global_place.odb: build/$(1)/floorplan.odb $$(call stamped,$$(GLOBAL_PLACE_SCRIPTS) $$(wildcard flow/$(1)/global_place.tcl))
 	$$(call layout_run,$(1),global_place)
 
+# Files that a stage writes beside its database. The empty recipe makes make read their dates
+# again once the database is made; without one, a rebuilt final stage left the GDS stale.
 build/$(1)/place.v: build/$(1)/place.odb
+	@:
 
 build/$(1)/place.odb: build/$(1)/global_place.odb $$(call stamped,$$(PLACE_SCRIPTS))
 	$$(call layout_run,$(1),place)
@@ -74,6 +77,7 @@ build/$(1)/route.odb: build/$(1)/grt.odb $$(call stamped,flow/common/route.tcl)
 	$$(call layout_run,$(1),route,CORNERS="$$(ROUTE_CORNERS)")
 
 build/$(1)/final.v build/$(1)/final.def build/$(1)/final.spef: build/$(1)/final.odb
+	@:
 
 build/$(1)/final.odb: build/$(1)/route.odb $$(call stamped,flow/common/final.tcl flow/common/report.tcl)
 	$$(call layout_run,$(1),final,CORNERS="$$(ROUTE_CORNERS)")
@@ -113,6 +117,7 @@ build/$(1)/views.sdc: $$(call stamped,$$(LAYOUT_SDC_$(1)))
 	sed '/^set_driving_cell/d' $$(LAYOUT_SDC_$(1)) > $$@
 
 build/$(1)/$(1).lef: build/$(1)/$(1).slow.lib
+	@:
 
 build/$(1)/$(1).%.lib: build/$(1)/final.odb build/$(1)/final.spef build/$(1)/views.sdc $$(call stamped,flow/common/abstract.tcl)
 	$$(call layout_env,$(1)) SDC_FILE=build/$(1)/views.sdc VIEW_CORNER=$$* CORNERS=$$* $$(layout_pin) \

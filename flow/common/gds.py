@@ -70,5 +70,9 @@ for cell in merged.each_cell():
 if missing:
     sys.exit(f"gds: no layout for {len(missing)} cells: {' '.join(sorted(missing)[:20])}")
 
-merged.write(args.out)
+# Without time stamps, the same DEF gives the same file, so a stage run again leaves the GDS
+# that a sign-off run has read as it was
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+merged.write(args.out, options)
 print(f"gds: wrote {args.out} with {merged.cells()} cells")
