@@ -61,8 +61,8 @@ of the sign-off configuration, not here.
    * - 9
      - Feeding the top at every M9 strap hides its drop. At about 1.6 W/mm2 with bumps 50 um apart, ASAP7's thin M9 drops 1.3 to 2.7%, against a top share of 1.0%.
      - medium
-     - The top is fed at modelled bumps (16 um pads on a 50 um pitch for each rail). The split is 2.0% at the top and 0.5% in each partition.
-     - Sign-off IR drop at every level, with the top's bump sources (generated from its routed DEF) in its configuration, in the sign-off runs of r12.
+     - The top is fed at modelled bumps (16 um pads on a 50 um pitch for each rail). The split is 2.0% at the top and 0.5% in each partition. The top's M8 and M9 carry 1.7 um of each rail in every 5.4 um, and the partitions' LEF writes each M6 supply strap in 2.16 um pieces, since the grid analysis draws a block's current at the middle of each pin shape.
+     - Sign-off IR drop at every level, with the top's bump sources (generated from its routed DEF) in its configuration: r12 read 3.71% and 4.54% at the top, with the partitions' straps as single shapes and a mesh of 1.6 um in every 10.8 um; r17 reads 0.53% and 0.48%.
    * - 10
      - A DF-set fragment (MF set, offset 0, ``TL`` 1,476, path MTU 1,500) left A0 with no fragment header, because the flag was "DF clear", so its identification and offset were lost. In B0 it gained the 28 bytes of a fragment header while the DF check still compared ``TL + 20`` and passed, so 1,504 bytes left on a 1,500-byte path.
      - high

@@ -35,3 +35,6 @@ r14,2026-12-23,8b81c1f,siit,sign-off (OPEN: ir drc clocks electrical pending),8.
 r15,2026-12-23,a44c0fa,all,make -k signoff from a clean clone (1 h 43 min; lane and map PASS; top OPEN as r14; totals FAIL),8.3,0,,,,,303041,top-supply-and-clean-signoff.rst
 r16,2026-12-23,5e3f402,siit,route (top fixes: pin pieces; M8/M9 mesh; far spare leaves; slow nets),30.1,0,10.1,,0,3757,33127,top-supply-and-clean-signoff.rst
 r16,2026-12-23,5e3f402,flat,flat timing,24.5,0,9.7,,,,307726,top-supply-and-clean-signoff.rst
+r16,2026-12-23,a95148d,siit_lane,sign-off (PASS),1.2,0,11.4,,0,9262,,top-supply-and-clean-signoff.rst
+r16,2026-12-23,a95148d,siit_map,sign-off (PASS),17.7,0,10.8,,0,4387,,top-supply-and-clean-signoff.rst
+r17,2026-12-23,7f3675c,siit,sign-off (PASS),24.7,0,8.2,,0,3537,,top-supply-and-clean-signoff.rst

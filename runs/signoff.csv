@@ -1,19 +1,19 @@
 name,figure,value
 siit,bench_lane_mpps,374.16
 siit,bench_latency_cycles,15
-siit,cell_area_um2,3069.69
+siit,cell_area_um2,3536.73
 siit,core_area_um2,165977
 siit,die_area_um2,165977
 siit,excepted_endpoints,456
 siit,exceptions,14
-siit,hold_slack_ns,0.008591
+siit,hold_slack_ns,0.008217
 siit,max_delays_ns,0.8
 siit,period_ns,0.8889
-siit,power_mw,388.91
-siit,setup_slack_ns,0.008182
+siit,power_mw,389.037
+siit,setup_slack_ns,0.024654
 siit,synth_cells,8003
 siit,timed_endpoints,24660
-siit,wire_length_um,540717
+siit,wire_length_um,537071
 siit_lane,bench_lane_mpps,374.16
 siit_lane,bench_latency_cycles,15
 siit_lane,cell_area_um2,9261.7

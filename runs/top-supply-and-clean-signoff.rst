@@ -80,3 +80,37 @@ timing PASS (setup +24.5 ps at the slow corner, hold +9.7 ps at the fast one,
 means of the partitions' clock insertion within 19.8 ps at the slow corner and
 24.3 ps at the fast one, outer lanes' lookup requests +370.6 and +375.1 ps),
 scan shift PASS on 80 chains, four-state run PASS, totals FAIL (307,726 cells).
+
+Whole sign-off runs r16 and r17
+-------------------------------
+
+Run r16 was ``make -k signoff SIGNOFF_FLAGS=--record`` in the working build
+(layouts as above, GDS written again): ``siit_lane`` and ``siit_map`` PASS
+(27 passed each), and the top FAIL on one item only, the pending row of V6
+spacing, under which nothing failed any more (28 passed; the DRC deck found no
+V6 marker). The make run stopped there, before the own checks, which had run
+on the same databases (above). With the row removed, run r17 ran the sign-off
+command on the top alone, in full, with ``--record``:
+
+::
+
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  power        4 of 4 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  levels       2 of 2 items passed
+    SIGNOFF PASS siit: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+- setup 0.024654 ns, scan_in[65] to u_lane3/scan_in[9]; hold 0.008217 ns at
+  the fast corner, apb_pwdata[16] to u_apb.request_wdata[16]
+- IR 0.52586 % on VDD (3.68 mV), 0.48171 % on VSS (3.37 mV), limit 2.0%
+- 389 mW on the workload run at TT, partitions included
+- DRC: 0 wires, vias, pins or cells of the database missing from the GDS; the
+  deck ran on 341 of the die's 1,702 windows
+- the run took 2,403 s; its figures are recorded in ``runs/signoff.csv``
+
+The partitions' sign-off runs that r17's levels check read are those of r16,
+on the same GDS files.
