@@ -55,3 +55,9 @@ min = 337.84
 [[goal]]
 figure = "bench_latency_cycles"
 max = 16
+
+# Outline fixed at RTL freeze: 364.176 x 455.76 um, 1.25 tall to 1 wide
+[[goal]]
+figure = "die_area_um2"
+min = 165900
+max = 165980

@@ -23,3 +23,9 @@ name = "core_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# Outline fixed at RTL freeze: 352.08 x 79.92 um, sized for 46% routed utilization
+[[goal]]
+figure = "die_area_um2"
+min = 28100
+max = 28140

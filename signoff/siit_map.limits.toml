@@ -22,3 +22,9 @@ name = "core_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# Outline fixed at RTL freeze: 352.08 x 86.40 um, sized for 52% routed utilization
+[[goal]]
+figure = "die_area_um2"
+min = 30380
+max = 30421
