@@ -147,3 +147,20 @@ signoff: signoff-siit_lane signoff-siit_map signoff-siit
 	$(MAKE) -k own-checks
 
 .PHONY: signoff own-checks $(addprefix signoff-,$(LEVELS))
+
+# REVISION B0
+# B0's RTL is A0's frozen RTL with the patches in rtl/b0 applied, written to build/b0/rtl. A0's
+# sources stay as they are.
+B0_PATCHES = $(sort $(wildcard rtl/b0/*.patch))
+B0_RTL_DIR = build/b0/rtl
+
+build/b0/rtl.done: $(call stamped,$(B0_PATCHES) $(wildcard rtl/*/*.sv))
+	rm -rf $(B0_RTL_DIR)
+	mkdir -p $(B0_RTL_DIR)
+	cp -r rtl/lib rtl/lane rtl/map rtl/top rtl/sram $(B0_RTL_DIR)/
+	for patch in $(B0_PATCHES); do patch -s -d build/b0 -p0 --no-backup-if-mismatch < $$patch || exit 1; done
+	touch $@
+
+b0-rtl: build/b0/rtl.done
+
+.PHONY: b0-rtl
