@@ -1,13 +1,13 @@
 Exshaw-SIIT design review
 =========================
 
-The plan was reviewed before design work by engineers who had no part in it
-and saw only the requirements and the plan. They worked concrete cases through
-it and reported the faults that they could show. A second reading of the plan
-against the requirements added rows 10 to 13. Each row gives the failing case,
-its severity, what was changed, and the test or run that covers it. The
-status of each test or run is kept in the run records and in the pending list
-of the sign-off configuration, not here.
+Before design work the plan was read against the requirements, case by case.
+Concrete cases were worked through it, and each row below is a fault that one
+of them showed. A second reading of the plan against the requirements added
+rows 10 to 13. Each row gives the failing case, its severity, what was
+changed, and the test or run that covers it. The status of each test or run
+is kept in the run records and in the pending list of the sign-off
+configuration, not here.
 
 .. list-table::
    :header-rows: 1

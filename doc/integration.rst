@@ -7,8 +7,8 @@ switch pipe. Ports and registers are given in the interface specification.
 Placement in the chip
 ---------------------
 
-The block is a rectangle 1.25 tall to 1 wide (355.5 x 444.78 um in the current
-floorplan, fixed at RTL freeze). Ingress ports are on the west edge, egress
+The block is a rectangle 364.176 um wide and 455.76 um tall, 1.2515 tall to 1
+wide, fixed at RTL freeze. Ingress ports are on the west edge, egress
 ports and exception flags on the east edge, and APB, clocks, resets and scan on
 the north edge. Each lane's 512-bit buses sit at the height of that lane, so
 the switch's port logic should face them on the same rows. The block routes
@@ -49,7 +49,9 @@ Hand-off views
 --------------
 
 The hand-off views of each level are the GDS, the LEF abstract, a Liberty
-view for each corner, the netlist, the SPEF and the SDC of each mode. So far
-the layout flow runs through placement and writes each partition's LEF
-abstract and slow-corner timing view from the placed database. Routing, GDS
-and the remaining views are not built yet.
+view for each corner, the netlist, the SPEF and the SDC of each mode. The
+layout flow routes every level and writes its GDS, routed netlist and SPEF,
+and the constraints hold the SDC of modes ``func`` and ``shift``. For each
+partition it also writes the LEF abstract and Liberty views at the slow,
+typical and fast corners from the routed database. The block's own LEF
+abstract and Liberty views, which the chip needs, are not built yet.

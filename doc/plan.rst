@@ -17,18 +17,134 @@ the function, the pipeline, the sizes and the physical plan.
 Levels
 ------
 
-=====  =============  ==========================  =============  =======================================
-level  module         instances                   planned cells  macros
-=====  =============  ==========================  =============  =======================================
-top    ``siit``       1                           12,000 own     none of its own
-lane   ``siit_lane``  ``u_lane0`` to ``u_lane3``  23,000 each    8 fakeregfile_128x64, 1 fakeram7_64x256
-map    ``siit_map``   ``u_map``                   18,000         8 fakeram_256x128
-=====  =============  ==========================  =============  =======================================
+=====  =============  ==========================  ===========  ==============  =======================================
+level  module         instances                   estimate     planned cells   macros
+=====  =============  ==========================  ===========  ==============  =======================================
+top    ``siit``       1                           12,000 own   22,207 own      none of its own
+lane   ``siit_lane``  ``u_lane0`` to ``u_lane3``  23,000 each  52,295 each     8 fakeregfile_128x64, 1 fakeram7_64x256
+map    ``siit_map``   ``u_map``                   18,000       25,693          8 fakeram_256x128
+=====  =============  ==========================  ===========  ==============  =======================================
 
-The plan adds up to 122,000 placed cells and 44 macros. The planned cell
-counts are estimates; measured counts are recorded in the run records, and no
-level is padded or cut toward its estimate. ``BANK_QUEUE_DEPTH`` (4 to 12)
-sizes the map partition, as derived under Throughput.
+The requirements estimate about 122,000 placed cells over the levels. The
+plan, derived below from synthesis and the routed layouts, is 257,080 placed
+cells and 44 macros. No level is padded or cut toward its estimate.
+``BANK_QUEUE_DEPTH`` (4 to 12) sizes the map partition, as derived under
+Throughput.
+
+Planned size
+~~~~~~~~~~~~
+
+We plan each level in placed cells, the standard cells of its routed database
+without tap, end, fill and decap cells. The logic is planned at its
+synthesized count. The cells that the layout adds are planned as measured on
+the routed layouts of run r16 (commit 5e3f402), except hold repair, which is
+planned at 5% of the level's placed cells. Totals count the lane four times.
+
+The lane's logic alone is 1.6 times its estimate, and none of it is padding
+(run record "First synthesis of every level"). Synthesis flattens each level,
+so only registers, clock gates and macros keep their unit's name. A gate is
+counted with the unit of the first named cell that its output reaches, or,
+where it drives only ports, of the first named cell that feeds it, so the
+units' gate counts are approximate at their edges. The bank queues are of
+depth 10.
+
+=========  ============================================================  ======  =========
+level      unit                                                          cells   registers
+=========  ============================================================  ======  =========
+siit_lane  ``u_ingress``: west register, header check, end records       1,654   697
+           ``u_lookup``: requests, response registers, pairing, cache    13,756  4,617
+           ``u_records``: datagram records and header store              4,910   2,630
+           ``u_egress.u_prepare``: descriptor, first beat, cut and flag  4,481   834
+           ``u_egress.u_cutter``: output windows and residue loop        2,593   427
+           ``u_egress.u_header``: header builder and checksum fold       1,338   456
+           ``u_egress.g_slice``: rotator slices                          4,609   592
+           ``u_egress.u_merge`` and ``u_egress.u_output``                4,037   1,239
+           configuration registers                                       118     115
+           total                                                         37,496  11,607
+siit_map   ``g_lane``: lane FIFOs, input registers and hash              3,317   1,776
+           ``g_bank.u_queue``: bank queues and request crossbar          9,052   2,036
+           ``g_bank.u_bank``: read registers, compare and response       4,104   1,680
+           ``u_table``: table clear and table commands                   1,356   395
+           total                                                         17,829  5,887
+siit       ``u_regs``: core side of the registers                        2,630   785
+           ``u_counters``: packet and lookup counters                    3,946   768
+           ``u_apb`` and the four reset synchronizers                    336     90
+           channel pipeline registers                                    1,091   482
+           total                                                         8,003   2,125
+=========  ============================================================  ======  =========
+
+=================================  =========  ========  ======  =======
+planned placed cells               siit_lane  siit_map  siit    total
+=================================  =========  ========  ======  =======
+logic from synthesis               37,496     17,829    8,003   175,816
+tie cells at tied pins             513        332       8       2,392
+spare cells                        2,548      1,248     924     12,364
+clock tree buffers                 1,087      612       298     5,258
+port buffers                       1,944      1,787     4,893   14,456
+other repair                       6,093      2,601     6,971   33,944
+hold repair, 5% of placed cells    2,614      1,284     1,110   12,850
+planned                            52,295     25,693    22,207  257,080
+requirements' estimate             23,000     18,000    12,000  122,000
+measured, run r16                  61,030     30,479    33,127  307,726
+hold repair measured, run r16      11,763     6,110     12,190  65,352
+=================================  =========  ========  ======  =======
+
+Other repair is the rebuffering, remapping, slew and wire-length repair from
+placement to routing. It replaces some synthesized cells (414 in a lane, 40
+in the map and 160 at the top), which the plan still counts as logic. Tap and
+end cells are not placed cells: 2,698 in a lane, 3,637 in the map and 7,556 at
+the top.
+
+The run r16 layouts do not meet the plan, and the totals check fails each
+level and the total on them. Hold repair is 19.3% of the lane's placed cells,
+20.0% of the map's and 36.8% of the top's. The other kinds are taken from the
+same layouts, so hold repair alone puts each level over its plan. The section
+Floorplan gives the cause in the partitions.
+
+The totals check (``make check-totals``) compares each level's placed cells
+and their total with the planned figures, which stand in a table at the top of
+``scripts/check_totals.tcl``, and prints the estimate beside the total. A
+level or total above its plan fails. ``make cell-plan`` prints the breakdown
+from ``build/<level>/synth.v`` and ``build/<level>/final.odb``. On the run r16
+layouts it gives, for the lane and the total:
+
+::
+
+    LEVEL siit_lane
+    synthesized netlist build/siit_lane/synth.v: 37496 cells, 9 macros or partitions
+      unit                                     cells registers
+      (own)                                      118       115
+      u_egress                                 17058      3548
+        u_egress.g_slice[*]                     4609       592
+        ...
+      total                                    37496     11607
+    routed database build/siit_lane/final.odb
+      kind                                     cells     share
+      logic, as synthesized                    37082     60.8%
+      tie cells at tied pins                     513      0.8%
+      spare cells                               2548      4.2%
+      clock tree buffers                        1087      1.8%
+      port buffers                              1944      3.2%
+      hold repair                              11763     19.3%
+      other repair                              6093     10.0%
+      placed cells                             61030
+      tap and end cells, not placed cells       2698
+    plan, hold repair at most 5% of placed cells
+      logic from synthesis                     37496
+      other kinds as measured                  12185
+      hold repair                               2614
+      planned placed cells                     52295
+      measured placed cells                    61030
+    ...
+    TOTAL over the levels of siit (4 x siit_lane, 1 x siit_map)
+      planned placed cells                    257080
+      measured placed cells                   307726
+
+The sign-off's size check reads the ``cells`` figure of each level's locked
+limits (46,000 for a lane, 36,000 for the map and 24,000 for the top) and
+passes a synthesized netlist of up to 1.5 times that figure. These figures are
+the size check's ceilings, not the plan. They are set at twice each level's
+estimate, because synthesis settings alone move a count by half.
 
 Translation
 -----------
@@ -284,9 +400,11 @@ credit can be spent in cycle 5. Eight credits over a five-cycle loop allow 1.6
 requests per cycle, against the 0.60 needed, so the FIFO only fills when a
 bank queue is full.
 
-We set ``BANK_QUEUE_DEPTH`` nearest 18,000 map cells among the depths at which
-the workload holds line rate on every lane. The workload's figure at both ends
-of the accepted range is recorded in the run records.
+We set ``BANK_QUEUE_DEPTH`` nearest 18,000 map cells, the map's estimate, among
+the depths at which the workload holds line rate on every lane. Every depth
+from 4 to 12 holds it (run r03), and the depth is 10 (17,836 map cells in run
+r02). The workload's figure at both ends of the accepted range is recorded in
+the run records.
 
 Resets
 ------
@@ -342,6 +460,7 @@ both       ``rst_n`` input                               300 ps
 map        ``lkq<n>_*`` inputs, ``hst_*`` inputs         600 ps
 map        ``lkq<n>_credit``, ``lkr01_*``, ``lkr23_*``,  600 ps
            ``hst_*`` and ``evt_*`` outputs
+both       ``scan_en``, ``scan_in``, ``scan_out``        600 ps
 both       every port in ``shift``                       4 ns
 =========  ============================================  ======
 
@@ -365,37 +484,46 @@ added far more: every partition input is timed from the mean clock arrival
 with a minimum delay of 0, and the 5% derates on about 280 ps of insertion
 delay leave each input register 40 to 60 ps short of hold, so the lane takes
 about 9,000 to 12,000 delay cells. With those, the lane reached 49.4% in its first
-outline. The outlines now come from the routed areas:
+outline. The outlines were then solved from the routed areas of run r10
+(9,298 um2 of cells in the lane and 4,454 um2 in the map, 46.9% and 51.9% with
+rows one row short of the edges). The rows now stop two rows short, and the
+routed layouts of run r16 give:
 
-=====  ==============  ==========  ======================  ===========
-level  routed cells    macros      core (rows)             utilization
-=====  ==============  ==========  ======================  ===========
-lane   9,298 um2       3,803 um2   352.08 x 79.38 um       46.9%
-map    4,454 um2       11,236 um2  352.08 x 85.86 um       51.9%
-=====  ==============  ==========  ======================  ===========
+=====  ============  ==========  =================  ===========
+level  routed cells  macros      core (rows)        utilization
+=====  ============  ==========  =================  ===========
+lane   9,340 um2     3,803 um2   352.08 x 78.84 um  47.35%
+map    4,493 um2     11,236 um2  352.08 x 85.32 um  52.36%
+=====  ============  ==========  =================  ===========
 
 The outlines are 352.08 x 79.92 um (lane) and 352.08 x 86.40 um (map). The
-rows stop one row short of the north and south edges, because a follow-pin
-rail on the die edge gets no via to the straps. Heights are whole steps of
-2.16 um, the common step of the 0.27 um rows and the M4 tracks, and the width
-is 6,520 sites. The macros are 8.36 x 33.6 um (fakeregfile_128x64),
-33.25 x 46.8 um (fakeram7_64x256) and 16.72 x 84.0 um (fakeram_256x128).
+rows stop two rows (0.54 um) short of the north and south edges, because a
+follow-pin rail on the die edge gets no via to the straps, and two rows keep
+the partition's rails in step with the top's rails that abut it at its east
+and west edges. Heights are whole steps of 2.16 um, the common step of the
+0.27 um rows and the M4 tracks, and the width is 6,520 sites. The macros are
+8.36 x 33.6 um (fakeregfile_128x64), 33.25 x 46.8 um (fakeram7_64x256) and
+16.72 x 84.0 um (fakeram_256x128).
 
-The top is 364.176 um wide and 453.6 um tall, 1.246 tall to 1 wide. We solved
+The top is 364.176 um wide and 455.76 um tall, 1.2515 tall to 1 wide. We solved
 the partition width for the 1.25 ratio: the map's height is fixed at 86.4 um by
 its 84 um macros, and the lane's height follows from its routed area and the
 width. From north to south the top holds a 12.96 um strip for its own logic,
 with the APB, clock, reset and scan pins on the north edge, then lane 0 and
-lane 1 in R0, the map, and lane 2 and lane 3 in MX, over a 4.32 um margin at
+lane 1 in R0, the map, and lane 2 and lane 3 in MX, over a 3.24 um margin at
 the south edge:
 
-    12.96 + 6.48 + 79.92 + 6.48 + 79.92 + 4.32 + 86.4 + 6.48 + 79.92 + 6.48 + 79.92 + 4.32 = 453.6 um
+    12.96 + 6.48 + 79.92 + 6.48 + 79.92 + 7.56 + 86.4 + 6.48 + 79.92 + 6.48 + 79.92 + 3.24 = 455.76 um
 
 The channels are 6.48 um, except the one between the map and lane 1, which is
-4.32 um. A mirrored lane's M6 pins land on the top's M6 tracks (64 nm pitch)
-only where its corner lies 32 nm past a multiple of 64 nm, so the mirrored
-lanes stand 2.16 um higher than a uniform stack would put them. The width is
-the partitions' 352.08 um and two strips of 6.048 um.
+7.56 um. A lane's stream pins are on M4 alone (48 nm pitch), and a mirrored
+lane's pins land on the top's M4 tracks only where its north edge lies 24 nm
+past a multiple of 48 nm. The 3.24 um margin puts lanes 3 and 2, and the map
+above them, 1.08 um off the 2.16 um steps of the rest, which is where the
+mirrored lanes' pins meet those tracks. The wider channel brings lanes 1 and 0
+back onto the steps. At 5.4 um that channel overflowed with the repeaters of
+lane 1's lookup buses. The width is the partitions' 352.08 um and two strips
+of 6.048 um.
 
 The strips along the west and east edges hold the port buffers, so each
 lane's ingress pins face its top-level ports at the same height and the
@@ -468,10 +596,12 @@ Test
 Every level has full scan. Flops are swapped to scan flops after the
 floorplan and stitched by location after global placement. A chain holds one
 clock domain, so no lockup latch is needed, and no chain ends on a
-synchronizer's first stage. Chains are balanced within 10% and hold at most
-1,000 flops. A lane has about 11,600 flops, so it has 16 chains of about 730,
-and the map (about 5,900 flops) has 8. The top has 8 chains of its own (chain
-7 for ``apb_pclk``), so ``scan_in`` and ``scan_out`` are 80 bits wide.
+synchronizer's first stage. The chains of one clock domain are balanced
+within 10%, and every chain holds at most 1,000 flops. A lane has 11,607 flops
+in 16 chains of 725 or 726, and the map 5,887 flops in 8 chains of 735 or 736.
+The top has 8 chains of its own, 291 or 292 ``core_clk`` flops in each of
+chains 0 to 6 and the 86 ``apb_pclk`` flops in chain 7, so ``scan_in`` and
+``scan_out`` are 80 bits wide.
 Partition scan ports are declared in the RTL, with the outputs tied low there.
 
 Clock gates are ICG cells behind a wrapper, with the test enable on
@@ -483,8 +613,12 @@ Spare cells and stepping B0
 Spare clusters of mixed gates and scan flops are placed on a grid at every
 level, after global placement in the partitions and after placement repair at
 the top, whose port buffers double its cell area. They are sized at 4.5% of the
-cell area in the partitions and 4% at the top, so that at least 3.5% stands in
-the routed A0 databases and B0 still leaves 3% unused. No cell centre lies
+cell area in the partitions and 4% at the top, where each cluster's last cell
+takes the share a little over (4.56% in the lane, 4.60% in the map and 4.83%
+at the top). Hold repair and the clock tree come later, so in the routed A0
+databases of run r16 unused spares hold 3.75% of the lane's standard-cell area,
+3.66% of the map's and 3.11% of the top's. B0 must leave at least 3% unused at
+every level, and it uses no spare at the top. No cell centre lies
 more than 25 um from a cluster centre, which rows of clusters 40 um apart meet.
 Spare flops carry no dont_touch, so the tree builder hangs them on its leaves,
 and any that it leaves on a leaf of spares alone join the nearest leaf that

@@ -25,6 +25,15 @@ check-totals:
 	@$(call totals_check,$(foreach level,$(LEVELS),build/$(level)/$(TARGET_STAGE).odb)) > $(CHECK_DIR)/totals.$(TARGET_STAGE).log 2>&1; \
 		status=$$?; cat $(CHECK_DIR)/totals.$(TARGET_STAGE).log; exit $$status
 
+# CELL PLAN
+# Cells of each synthesized netlist by unit and of each routed database by kind, from which the
+# planned placed cells of the totals check come
+cell-plan:
+	@mkdir -p $(CHECK_DIR)
+	@PLAN_LEVELS="$(LEVELS)" PLAN_REPORT=$(CHECK_DIR)/cell_plan.txt $(PNR) -threads $(CHECK_THREADS) -no_splash -exit \
+		scripts/cell_plan.tcl > $(CHECK_DIR)/cell_plan.log 2>&1 || { tail -20 $(CHECK_DIR)/cell_plan.log; exit 1; }
+	@cat $(CHECK_DIR)/cell_plan.txt
+
 # FAULTY LAYOUTS
 # Each planted fault must make its check exit non-zero with the FAIL line named here.
 fault_reject = @if $(2) > $(FAULT_DIR)/$(1).log 2>&1; then \
@@ -50,4 +59,13 @@ check-targets-fault:
 	$(call fault_reject,missing_totals,$(call totals_check,build/siit_lane/$(FAULT_STAGE).odb $(FAULT_DIR)/missing.odb build/siit/$(FAULT_STAGE).odb),^FAIL database .* can.t be read)
 	@echo "check-targets-fault: every faulty input rejected"
 
-.PHONY: $(TARGET_CHECKS) check-totals check-targets-fault
+# The lane with a delay cell added for each of its placed cells must fail its plan and the total
+check-totals-fault:
+	@mkdir -p $(FAULT_DIR)
+	FAULT_INPUT=build/siit_lane/$(FAULT_STAGE).odb FAULT_DIR=$(FAULT_DIR) $(PNR) -threads $(CHECK_THREADS) -no_splash -exit \
+		scripts/cell_plan.fault.tcl > $(FAULT_DIR)/cells_case.log 2>&1 || { tail -20 $(FAULT_DIR)/cells_case.log; exit 1; }
+	$(call fault_reject,siit_lane_cells,$(call totals_check,$(FAULT_DIR)/siit_lane_cells.odb build/siit_map/$(FAULT_STAGE).odb build/siit/$(FAULT_STAGE).odb),^FAIL siit_lane: [0-9]+ placed cells, .* on its plan)
+	@grep -E '^FAIL [0-9]+ placed cells over the levels of siit' $(FAULT_DIR)/siit_lane_cells.log
+	@echo "check-totals-fault: every faulty input rejected"
+
+.PHONY: $(TARGET_CHECKS) check-totals cell-plan check-targets-fault check-totals-fault
