@@ -27,6 +27,13 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
+# Pins that face another partition's port register or a register of the top take a minimum
+# delay of 20 ps each way, from the mean clock arrival on both sides. Each driver's own check
+# holds its outputs 20 ps or more after its mean arrival (its minimum output delay of -20), and
+# the receiver repairs hold against that. The flat timing run checks each pair. Pins that face
+# the top's own ports keep a minimum of 0, as those ports do.
+set partition_hold 20
+
 # INGRESS, WEST
 set_input_delay {*}$outside -max 500 [get_ports {in_tdata in_tkeep in_tlast in_tvalid}]
 set_input_delay {*}$outside -min 0 [get_ports {in_tdata in_tkeep in_tlast in_tvalid}]
@@ -41,21 +48,21 @@ set_input_delay {*}$outside -min 0 [get_ports out_tready]
 
 # LOOKUP, MAP-FACING
 set_output_delay {*}$outside -max 600 [get_ports {lkq_valid lkq_key lkq_tag}]
-set_output_delay {*}$outside -min 0 [get_ports {lkq_valid lkq_key lkq_tag}]
+set_output_delay {*}$outside -min -$partition_hold [get_ports {lkq_valid lkq_key lkq_tag}]
 set_input_delay {*}$outside -max 600 [get_ports {lkq_credit lkr_*}]
-set_input_delay {*}$outside -min 0 [get_ports {lkq_credit lkr_*}]
+set_input_delay {*}$outside -min $partition_hold [get_ports {lkq_credit lkr_*}]
 
 # CONFIGURATION AND COUNTER EVENTS
 set_input_delay {*}$outside -max 600 [get_ports cfg_*]
-set_input_delay {*}$outside -min 0 [get_ports cfg_*]
+set_input_delay {*}$outside -min $partition_hold [get_ports cfg_*]
 set_output_delay {*}$outside -max 600 [get_ports evt_*]
-set_output_delay {*}$outside -min 0 [get_ports evt_*]
+set_output_delay {*}$outside -min -$partition_hold [get_ports evt_*]
 
 # RESET
 # rst_n comes from a reset register of the top that stands beside the pin, and fans out to
 # every control register here, so it takes only 300 ps outside the partition.
 set_input_delay {*}$outside -max 300 [get_ports rst_n]
-set_input_delay {*}$outside -min 0 [get_ports rst_n]
+set_input_delay {*}$outside -min $partition_hold [get_ports rst_n]
 
 # SCAN
 set_input_delay {*}$outside -max 600 [get_ports {scan_en scan_in}]

@@ -27,29 +27,36 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
+# Every pin but scan faces a lane's port register or a register of the top, so each takes a
+# minimum delay of 20 ps each way, from the mean clock arrival on both sides. Each driver's own
+# check holds its outputs 20 ps or more after its mean arrival (its minimum output delay of -20),
+# and the receiver repairs hold against that. The flat timing run checks each pair. The scan
+# pins face the top's own ports and keep a minimum of 0, as those ports do.
+set partition_hold 20
+
 # LOOKUP REQUESTS, ALL LANES
 set_input_delay {*}$outside -max 600 [get_ports {lkq*_valid lkq*_key lkq*_tag}]
-set_input_delay {*}$outside -min 0 [get_ports {lkq*_valid lkq*_key lkq*_tag}]
+set_input_delay {*}$outside -min $partition_hold [get_ports {lkq*_valid lkq*_key lkq*_tag}]
 set_output_delay {*}$outside -max 600 [get_ports lkq*_credit]
-set_output_delay {*}$outside -min 0 [get_ports lkq*_credit]
+set_output_delay {*}$outside -min -$partition_hold [get_ports lkq*_credit]
 
 # LOOKUP RESPONSES, LANES 0 AND 1 NORTH, 2 AND 3 SOUTH
 set_output_delay {*}$outside -max 600 [get_ports {lkr01_* lkr23_*}]
-set_output_delay {*}$outside -min 0 [get_ports {lkr01_* lkr23_*}]
+set_output_delay {*}$outside -min -$partition_hold [get_ports {lkr01_* lkr23_*}]
 
 # TABLE ACCESS AND COUNTER EVENTS, NORTH
 set_input_delay {*}$outside -max 600 [get_ports -filter "direction == input" hst_*]
-set_input_delay {*}$outside -min 0 [get_ports -filter "direction == input" hst_*]
+set_input_delay {*}$outside -min $partition_hold [get_ports -filter "direction == input" hst_*]
 set_output_delay {*}$outside -max 600 [get_ports -filter "direction == output" hst_*]
-set_output_delay {*}$outside -min 0 [get_ports -filter "direction == output" hst_*]
+set_output_delay {*}$outside -min -$partition_hold [get_ports -filter "direction == output" hst_*]
 set_output_delay {*}$outside -max 600 [get_ports evt_*]
-set_output_delay {*}$outside -min 0 [get_ports evt_*]
+set_output_delay {*}$outside -min -$partition_hold [get_ports evt_*]
 
 # RESET
 # rst_n comes from a reset register of the top that stands beside the pin, and fans out to
 # every control register here, so it takes only 300 ps outside the partition.
 set_input_delay {*}$outside -max 300 [get_ports rst_n]
-set_input_delay {*}$outside -min 0 [get_ports rst_n]
+set_input_delay {*}$outside -min $partition_hold [get_ports rst_n]
 
 # SCAN
 set_input_delay {*}$outside -max 600 [get_ports {scan_en scan_in}]

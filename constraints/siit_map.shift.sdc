@@ -27,7 +27,12 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
 # ALL PORTS
+# Minimum delays as in the functional mode: 20 ps each way on pins that face another partition
+# or a register of the top, 0 on those that face the top's own ports.
+set partition_hold 20
 set_input_delay {*}$outside -max 4000 [all_inputs -no_clocks]
 set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
+set_input_delay {*}$outside -min $partition_hold [get_ports {lkq*_valid lkq*_key lkq*_tag hst_req hst_valid hst_write hst_addr hst_key hst_mtu hst_row rst_n}]
 set_output_delay {*}$outside -max 4000 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
+set_output_delay {*}$outside -min -$partition_hold [get_ports {lkq*_credit lkr01_* lkr23_* hst_ack hst_ready hst_raddr hst_rkey hst_rmtu hst_rvalid evt_*}]

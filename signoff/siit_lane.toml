@@ -27,10 +27,28 @@ model = ["rtl/sram/fakeram7_64x256.sv"]
 name = "fakeram_256x128"
 model = ["rtl/sram/fakeram_256x128.sv"]
 
+# Pins that face another partition or a register of the top take a minimum delay of 20 ps
+# (see the constraints); the entries that bind them stand ahead of "*".
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [0.0, 0.300]
+input_ns = [0.020, 0.300]
+
+[[timing.port]]
+name = "lkq_*"
+modes = ["func"]
+input_ns = [0.020, 0.600]
+output_ns = [0.0, 0.600]
+
+[[timing.port]]
+name = "lkr_*"
+modes = ["func"]
+input_ns = [0.020, 0.600]
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["func"]
+input_ns = [0.020, 0.600]
 
 [[timing.port]]
 name = "*"
@@ -41,25 +59,29 @@ driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5.0
 
 [[timing.port]]
-name = "lkq_*"
-modes = ["func"]
-input_ns = [0.0, 0.600]
-output_ns = [0.0, 0.600]
-
-[[timing.port]]
-name = "lkr_*"
-modes = ["func"]
-input_ns = [0.0, 0.600]
-
-[[timing.port]]
-name = "cfg_*"
-modes = ["func"]
-input_ns = [0.0, 0.600]
-
-[[timing.port]]
 name = "evt_*"
 modes = ["func"]
 output_ns = [0.0, 0.600]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["shift"]
+input_ns = [0.020, 4.0]
+
+[[timing.port]]
+name = "lkq_*"
+modes = ["shift"]
+input_ns = [0.020, 4.0]
+
+[[timing.port]]
+name = "lkr_*"
+modes = ["shift"]
+input_ns = [0.020, 4.0]
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["shift"]
+input_ns = [0.020, 4.0]
 
 [[timing.port]]
 name = "*"

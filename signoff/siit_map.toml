@@ -27,10 +27,22 @@ model = ["rtl/sram/fakeregfile_128x64.sv"]
 name = "fakeram7_64x256"
 model = ["rtl/sram/fakeram7_64x256.sv"]
 
+# Every pin but scan faces a lane or a register of the top and takes a minimum delay of 20 ps
+# (see the constraints); the entries that bind them stand ahead of "*".
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [0.0, 0.300]
+input_ns = [0.020, 0.300]
+
+[[timing.port]]
+name = "lkq*"
+modes = ["func"]
+input_ns = [0.020, 0.600]
+
+[[timing.port]]
+name = "hst_*"
+modes = ["func"]
+input_ns = [0.020, 0.600]
 
 [[timing.port]]
 name = "*"
@@ -39,6 +51,21 @@ input_ns = [0.0, 0.600]
 output_ns = [0.0, 0.600]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5.0
+
+[[timing.port]]
+name = "rst_n"
+modes = ["shift"]
+input_ns = [0.020, 4.0]
+
+[[timing.port]]
+name = "lkq*"
+modes = ["shift"]
+input_ns = [0.020, 4.0]
+
+[[timing.port]]
+name = "hst_*"
+modes = ["shift"]
+input_ns = [0.020, 4.0]
 
 [[timing.port]]
 name = "*"
