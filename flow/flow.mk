@@ -14,7 +14,7 @@ FLOW_COMMON = flow/common/procs.tcl flow/common/checks.tcl flow/common/load.tcl 
 FLOORPLAN_SCRIPTS = flow/common/floorplan.tcl flow/common/partitions.tcl flow/common/pdn.tcl flow/common/scan_swap.tcl
 GLOBAL_PLACE_SCRIPTS = flow/common/global_place.tcl flow/common/scan_stitch.tcl flow/common/spares.tcl
 PLACE_SCRIPTS = flow/common/place.tcl flow/common/report.tcl
-CTS_SCRIPTS = flow/common/cts.tcl flow/common/clock_tree.tcl
+CTS_SCRIPTS = flow/common/cts.tcl flow/common/clock_tree.tcl flow/common/scan_reorder.tcl
 KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
 PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
 

@@ -4,6 +4,7 @@ source $::env(FLOW_DIR)/common/open.tcl
 # CLOCK TREE
 source $flow_dir/$::env(LEVEL)/clock.tcl
 run_hook post_clock_tree
+source $flow_dir/common/scan_reorder.tcl
 detailed_placement
 
 # PORT BUDGETS FROM THE TREE
@@ -26,9 +27,9 @@ if {$route_repair_design} {
   repair_design
 }
 repair_timing -setup -setup_margin $setup_margin
-# Each SRAM input needs 50 ps of hold at every corner, several buffers a pin, so the share of
-# new buffers is raised above the default
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent 50
+# Hold waits for global routing. On placement estimates the tree's branches came out apart from
+# extraction by up to 20 ps, and the hold cells that this stage put in were 15 to 20 ps more than
+# the routed paths needed (lane inputs, run r18).
 # Delay cells are weak, and one on a long wire breaks the slew limit
 if {$route_repair_design} {
   repair_design

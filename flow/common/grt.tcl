@@ -125,7 +125,9 @@ if {$route_repair_design} {
   set_max_transition $slew_limit [current_design]
 }
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent 50
+# Only ends that miss the margin get delay cells. By default the repair also pads ends that meet
+# it narrowly, which put in about a thousand cells a stage in the lane for a handful of misses.
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only -setup_margin $setup_margin -max_buffer_percent 50
 # Delay cells are weak, and one on a long wire breaks the slew limit
 if {$route_repair_design} {
   repair_design

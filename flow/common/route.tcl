@@ -65,7 +65,7 @@ if {[catch extracted_timing message]} {
 } else {
   global_route -start_incremental
   repair_timing -setup -setup_margin $setup_margin
-  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent 50
+  repair_timing -hold -hold_margin $hold_margin -hold_missed_only -setup_margin $setup_margin -max_buffer_percent 50
   detailed_placement
   global_route -end_incremental
   detailed_route -output_drc $::env(BUILD_DIR)/route_drc.rpt {*}$route_args

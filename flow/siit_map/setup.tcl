@@ -47,10 +47,11 @@ set spare_anchors {
 set setup_margin 10
 
 # CLOCK TREE AND REPAIR
-# Hold is repaired with a small margin, because paths inside a partition time a few ps worse
-# in flat timing than alone
-set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-set hold_margin 10
+# Hold is repaired with a margin of 5 ps, because paths inside a partition time a few ps worse
+# in flat timing than alone (up to 2 ps in run r16). The smallest delay cell is left out: with it,
+# repair strung chains of it where one larger cell serves.
+set hold_cells {HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set hold_margin 5
 set clock_min_layer M4
 
 # ROUTING
