@@ -41,6 +41,7 @@ set utilization_tolerance 2.0
 set slvt_limit 25.0
 set spare_share_floor 3.0
 set spare_reach 25.0
+set hold_share_limit 5.0
 set channel_limit 12.0
 set logic_strip 12.96
 
@@ -74,6 +75,7 @@ set counted 0
 set slvt 0
 set fill 0
 set taps 0
+set hold_cells 0
 set logic_points {}
 set clusters {}
 foreach inst [$block getInsts] {
@@ -95,6 +97,7 @@ foreach inst [$block getInsts] {
   }
   incr counted
   if {[string match *_ASAP7_75t_SL $name]} { incr slvt }
+  if {[regexp {^hold[0-9]+$} [$inst getName]]} { incr hold_cells }
   if {[regexp {^spare_([0-9]+)_(tie|[0-9]+)$} [$inst getName] -> cluster]} {
     dict lappend clusters $cluster $inst
   } else {
@@ -129,6 +132,12 @@ if {$counted == 0} {
   set share [expr {100.0 * $slvt / $counted}]
   verdict [expr {$share <= $slvt_limit}] [format "SLVT share %.2f%% (%d of %d cells), at most %.0f%%" $share $slvt $counted $slvt_limit]
 }
+
+# HOLD-REPAIR SHARE
+# Cells that hold repair inserted (named holdN by the repair) among the placed cells, taps, fill
+# and decap cells left out
+verdict [expr {$hold_cells * 100.0 <= $hold_share_limit * $counted}] [format "hold-repair cells %d of %d placed cells, %.2f%%, at most %.0f%%" \
+  $hold_cells $counted [expr {100.0 * $hold_cells / $counted}] $hold_share_limit]
 
 # SPARE AREA
 # A spare still counts when its inputs stay on its cluster's tie net and its outputs drive

@@ -48,6 +48,7 @@ check-targets-fault:
 	$(call fault_case,targets_fault_top_clock,build/siit/cts.odb) > $(FAULT_DIR)/top_clock_cases.log 2>&1 || { tail -20 $(FAULT_DIR)/top_clock_cases.log; exit 1; }
 	$(call fault_reject,siit_lane_utilization,$(call target_check,siit_lane,$(FAULT_DIR)/siit_lane_utilization.odb),^FAIL utilization)
 	$(call fault_reject,siit_lane_slvt,$(call target_check,siit_lane,$(FAULT_DIR)/siit_lane_slvt.odb),^FAIL SLVT share)
+	$(call fault_reject,siit_lane_hold,$(call target_check,siit_lane,$(FAULT_DIR)/siit_lane_hold.odb),^FAIL hold-repair cells [0-9]+ of [0-9]+ placed cells, 10)
 	$(call fault_reject,siit_lane_spares,$(call target_check,siit_lane,$(FAULT_DIR)/siit_lane_spares.odb),^FAIL unused spares)
 	$(call fault_reject,siit_lane_cluster,$(call target_check,siit_lane,$(FAULT_DIR)/siit_lane_cluster.odb),^FAIL [1-9][0-9]* of [0-9]+ cells over 25 um)
 	$(call fault_reject,siit_lane_clock,$(call target_check,siit_lane,$(FAULT_DIR)/siit_lane_clock.odb),^FAIL .* 1 unclocked. 1 on a net of their own. 0 clocked straight)
@@ -69,3 +70,20 @@ check-totals-fault:
 	@echo "check-totals-fault: every faulty input rejected"
 
 .PHONY: $(TARGET_CHECKS) check-totals cell-plan check-targets-fault check-totals-fault
+
+# MACRO SUPPLY PINS
+# The lane's grid warns of M4-M5 vias it drops at two payload macros, where an M5 strap only
+# grazes the pins' ends; every supply pin shape of every macro must still hold a via.
+macro_pin_vias = GRID_DB=$(1) $(2) $(PNR) -threads $(CHECK_THREADS) -no_splash -exit scripts/macro_pin_vias.tcl
+
+macro-pin-vias-%:
+	@mkdir -p $(CHECK_DIR)
+	@$(call macro_pin_vias,build/$*/$(TARGET_STAGE).odb) > $(CHECK_DIR)/$*.pin_vias.log 2>&1; \
+		status=$$?; cat $(CHECK_DIR)/$*.pin_vias.log; exit $$status
+
+macro-pin-vias-fault:
+	@mkdir -p $(FAULT_DIR)
+	$(call fault_reject,pin_vias,$(call macro_pin_vias,build/siit_lane/$(TARGET_STAGE).odb,GRID_BREAK='u_payload_ram.g_macro\[7\].u_ram'),supply pin shapes without a via: [1-9])
+	@echo "macro-pin-vias-fault: the dropped vias were found"
+
+.PHONY: macro-pin-vias-fault

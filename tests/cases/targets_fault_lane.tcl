@@ -57,6 +57,22 @@ puts "slvt fault: $slvt of [llength $cells] cells"
 write_db $output/siit_lane_slvt.odb
 ord::clear
 
+# HOLD REPAIR
+# One placed cell in ten renamed as a hold-repair cell
+read_db $input
+set block [ord::get_db_block]
+set index 0
+set renamed 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} continue
+  if {[incr index] % 10} continue
+  $inst rename "hold[incr renamed]00000"
+}
+puts "hold fault: $renamed of $index cells renamed"
+write_db $output/siit_lane_hold.odb
+ord::clear
+
 # SPARES USED
 # Two of every three spare gates and flops take a functional input, as a stepping that used them
 # would, so they no longer count as spares
