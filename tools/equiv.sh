@@ -11,7 +11,7 @@ fi
 
 # The checker refuses paths through a link and inputs in its own folder, so it runs in the
 # real build folder with every input one folder below.
-out=build/$level
+out=${EQUIV_OUT:-build/$level}
 work=$(realpath -m "$out")/equiv
 rm -rf "$work"
 mkdir -p "$work/in"
