@@ -164,3 +164,7 @@ build/b0/rtl.done: $(call stamped,$(B0_PATCHES) $(wildcard rtl/*/*.sv))
 b0-rtl: build/b0/rtl.done
 
 .PHONY: b0-rtl
+
+# B0's layout stage and the stepping's own checks
+include flow/b0.mk
+include scripts/b0_checks.mk

@@ -1,3 +1,4 @@
 # METAL-ONLY CHANGES
-# Run on the routed database: every change connects free spares only, so the inventory comes first
-source $flow_dir/common/spare_inventory.tcl
+# Stepping B0 changes no logic of the top: its B0 layout is A0's with the B0 partitions' GDS, so
+# the stage has nothing to connect here
+error "the top takes no metal-only change in stepping B0"
