@@ -101,8 +101,13 @@ proc buffer_slow_round {buffer_cell first} {
     } else {
       set location [outside_blocks [expr {($x0 + $x) / 2}] [expr {($y0 + $y) / 2}]]
     }
+    # A port buffer is dont_touch, which stops the insertion after it, so it is lifted meanwhile
+    set driver_inst [$driver getInst]
+    set kept [$driver_inst isDoNotTouch]
+    $driver_inst setDoNotTouch 0
     insert_buffer -net [get_nets [string map {[ \\[ ] \\]} $name]] -buffer_cell $buffer_cell -location $location \
       -buffer_name slow_net_buf_$index -net_name slow_net_$index
+    $driver_inst setDoNotTouch $kept
     puts [format "slow net %s: buffer after %s/%s at (%.2f, %.2f), %.1f um from the driver" $name \
       [[$driver getInst] getName] [[$driver getMTerm] getName] {*}$location [microns $distance]]
     incr index

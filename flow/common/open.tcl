@@ -7,11 +7,12 @@ source $flow_dir/common/load.tcl
 read_db $::env(BUILD_DIR)/$::env(FROM_STAGE).odb
 read_constraints $::env(SDC_FILE)
 source $platform/setRC.tcl
-# Estimates follow the extraction rules once they are named. On the layer values alone, the
-# top's estimate after global routing put the registers' clock 56 ps later than extraction did
-# (run r16), and hold repair then buffered about 6,000 partition outputs that needed nothing.
-set_extraction_rules_file $platform/rcx_patterns.rules
 if {[llength $signal_wire_layers]} {
   set_wire_rc -signal -layers $signal_wire_layers
 }
+# Estimates follow the extraction rules once they are named, until a later set_wire_rc. On the
+# layer values alone, the top's estimate after global routing put the registers' clock 56 ps
+# later than extraction did (run r16), and hold repair then buffered about 6,000 partition
+# outputs that needed nothing.
+set_extraction_rules_file $platform/rcx_patterns.rules
 set_routing_layers -signal $min_layer-$max_layer

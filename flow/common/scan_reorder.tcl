@@ -7,7 +7,8 @@
 # flops, and cut into chains of equal length, so each leaf lies in one chain unless a cut
 # falls in it. Within a chain the leaves follow in falling order of their clock arrival at the
 # fast corner, in steps of latency_step ps, so that a hop from one leaf to the next is captured
-# no later than it is launched. Each chain keeps its ports. Timing repair can leave a hop behind
+# no later than it is launched, except that each chain starts and ends near its ports. Each
+# chain keeps its ports. Timing repair can leave a hop behind
 # buffers or an inverter pair, so chains are traced through both, and each SI is wired straight
 # to its new predecessor's QN; buffers and inverters left without loads are removed.
 set scan_buffer_pattern {^(BUF|HB|INV)}
@@ -159,6 +160,32 @@ foreach {clock chains} $chain_domains {
       lappend stepped [list [expr {-int(floor($latency / $latency_step))}] [incr order] $inst]
     }
     set ordered [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $stepped]] { lindex $entry 2 }]
+
+    # The ends stay near the scan ports, as the stitch left them, because the top times the
+    # chains' port paths in one cycle: the leaf of the flop nearest the ports goes last, with
+    # that flop last, and the leaf of the nearest flop on another leaf goes first, that flop first
+    set by_distance [lsort -real -index 0 [lmap inst $ordered {
+      lassign [centre_of [$inst getBBox]] x y
+      list [expr {hypot($x - $hub_x, $y - $hub_y)}] $inst
+    }]]
+    set last [lindex $by_distance 0 1]
+    set first ""
+    foreach entry $by_distance {
+      if {[leaf_of [lindex $entry 1]] ne [leaf_of $last]} { set first [lindex $entry 1]; break }
+    }
+    set head {}
+    set middle {}
+    set tail {}
+    foreach inst $ordered {
+      if {[leaf_of $inst] eq [leaf_of $last]} {
+        if {$inst ne $last} { lappend tail $inst }
+      } elseif {$first ne "" && [leaf_of $inst] eq [leaf_of $first]} {
+        if {$inst ne $first} { lappend head $inst }
+      } else {
+        lappend middle $inst
+      }
+    }
+    set ordered [concat [expr {$first eq "" ? {} : [list $first]}] $head $middle $tail [list $last]]
 
     # A synchronizer's first stage never ends a chain
     set end [lindex $ordered end]
