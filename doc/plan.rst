@@ -464,6 +464,17 @@ both       ``scan_en``, ``scan_in``, ``scan_out``        600 ps
 both       every port in ``shift``                       4 ns
 =========  ============================================  ======
 
+Minimum delays, which set how much hold each side repairs, follow what
+faces the pin. A pin that faces another partition's port register or a
+register of the top takes 20 ps each way: the receiver's inputs have a
+minimum input delay of 20 ps, and the driver holds its outputs 20 ps or more
+after its own mean arrival (a minimum output delay of -20 ps). The partitions'
+own timing gives their outputs 33 to 40 ps there at the fast corner (run r16),
+and the flat timing run checks each pair in both modes. Pins that face the
+top's own ports (``in_*``, ``out_*``, ``in_tready``, ``out_tready``, scan)
+keep a minimum of 0, as those ports do, so their hold is paid inside the
+partition and nowhere else.
+
 The reset register for each partition stands beside its ``rst_n`` pin in the
 top, so the 300 ps leave the rest of the cycle for the reset's fan-out inside
 the partition. The lane's edge ports add 100 ps to the top's 400 ps and 355 ps for the port
