@@ -34,9 +34,17 @@ set outside [at_mean_arrival core_clk]
 # the top's own ports keep a minimum of 0, as those ports do.
 set partition_hold 20
 
+# The ingress pins face the top's input ports, which are timed from the top's mean arrival with
+# a minimum of 0. Against this partition's registers the top's clock path adds about 300 ps that
+# is not shared, whose derates cost 25 to 30 ps more than the partition sees alone (run r18:
+# 2,902 delay cells at the top on top of the lane's own). The ingress pins and out_tready take
+# a minimum of -30 ps, so that hold is paid here, beside the registers, and not again at the
+# top, where 96 ps of delay cells on out2_tready then cost the flat run 12.9 ps of setup.
+set top_port_hold 30
+
 # INGRESS, WEST
 set_input_delay {*}$outside -max 500 [get_ports {in_tdata in_tkeep in_tlast in_tvalid}]
-set_input_delay {*}$outside -min 0 [get_ports {in_tdata in_tkeep in_tlast in_tvalid}]
+set_input_delay {*}$outside -min -$top_port_hold [get_ports {in_tdata in_tkeep in_tlast in_tvalid}]
 set_output_delay {*}$outside -max 455 [get_ports in_tready]
 set_output_delay {*}$outside -min 0 [get_ports in_tready]
 
@@ -44,7 +52,7 @@ set_output_delay {*}$outside -min 0 [get_ports in_tready]
 set_output_delay {*}$outside -max 455 [get_ports {out_tdata out_tkeep out_tlast out_tvalid out_exc_valid out_exc_code}]
 set_output_delay {*}$outside -min 0 [get_ports {out_tdata out_tkeep out_tlast out_tvalid out_exc_valid out_exc_code}]
 set_input_delay {*}$outside -max 500 [get_ports out_tready]
-set_input_delay {*}$outside -min 0 [get_ports out_tready]
+set_input_delay {*}$outside -min -$top_port_hold [get_ports out_tready]
 
 # LOOKUP, MAP-FACING
 set_output_delay {*}$outside -max 600 [get_ports {lkq_valid lkq_key lkq_tag}]

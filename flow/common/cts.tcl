@@ -7,9 +7,6 @@ run_hook post_clock_tree
 source $flow_dir/common/scan_reorder.tcl
 detailed_placement
 
-# The tree builder's wire values give way to the extraction rules again
-set_extraction_rules_file $platform/rcx_patterns.rules
-
 # PORT BUDGETS FROM THE TREE
 # The constraints count port delays from the mean clock arrival at the registers, which exists
 # only once the tree stands, so they are read again and the clocks propagated.

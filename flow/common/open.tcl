@@ -10,9 +10,12 @@ source $platform/setRC.tcl
 if {[llength $signal_wire_layers]} {
   set_wire_rc -signal -layers $signal_wire_layers
 }
-# Estimates follow the extraction rules once they are named, until a later set_wire_rc. On the
-# layer values alone, the top's estimate after global routing put the registers' clock 56 ps
+# From global routing on, estimates follow the extraction rules, until a later set_wire_rc. On
+# the layer values alone, the top's estimate after global routing put the registers' clock 56 ps
 # later than extraction did (run r16), and hold repair then buffered about 6,000 partition
-# outputs that needed nothing.
-set_extraction_rules_file $platform/rcx_patterns.rules
+# outputs that needed nothing. Placement keeps the layer values: under the rules, repair after
+# placement strung BUFx12f along the top's long scan nets, 90 ps slower than the r16 buffers.
+if {$::env(FROM_STAGE) in {cts grt route final}} {
+  set_extraction_rules_file $platform/rcx_patterns.rules
+}
 set_routing_layers -signal $min_layer-$max_layer

@@ -13,6 +13,8 @@
 # to its new predecessor's QN; buffers and inverters left without loads are removed.
 set scan_buffer_pattern {^(BUF|HB|INV)}
 set latency_step 4.0
+set end_choices 40
+set load_step 8.0
 
 # Clock arrival at a pin, midway between early and late, at the fast corner
 set_propagated_clock [all_clocks]
@@ -164,13 +166,21 @@ foreach {clock chains} $chain_domains {
     # The ends stay near the scan ports, as the stitch left them, because the top times the
     # chains' port paths in one cycle: the leaf of the flop nearest the ports goes last, with
     # that flop last, and the leaf of the nearest flop on another leaf goes first, that flop first
-    set by_distance [lsort -real -index 0 [lmap inst $ordered {
+    set by_distance [lsort -real -index 0 [lmap entry $part {
+      lassign $entry latency inst
       lassign [centre_of [$inst getBBox]] x y
-      list [expr {hypot($x - $hub_x, $y - $hub_y)}] $inst
+      list [expr {hypot($x - $hub_x, $y - $hub_y)}] $inst $latency
     }]]
-    set last [lindex $by_distance 0 1]
+    # Of the flops nearest the ports, the chain ends on the one whose output comes earliest (clock
+    # arrival and load_step ps for each load on QN) and starts on the one clocked latest, because
+    # the top times both port paths in one cycle from the far south lane to the north edge
+    set near [lrange $by_distance 0 [expr {$end_choices - 1}]]
+    set last [lindex [lsort -real -index 0 [lmap entry $near {
+      lassign $entry distance inst latency
+      list [expr {$latency + $load_step * [llength [scan_loads [[$inst findITerm QN] getNet]]]}] $inst
+    }]] 0 1]
     set first ""
-    foreach entry $by_distance {
+    foreach entry [lsort -real -decreasing -index 2 $near] {
       if {[leaf_of [lindex $entry 1]] ne [leaf_of $last]} { set first [lindex $entry 1]; break }
     }
     set head {}

@@ -60,6 +60,11 @@ foreach inst [[block] getInsts] {
 }
 
 # CLUSTER GRID
+# A level whose later stages place cells where placement left none (the top's side strips, where
+# the tree and repair put buffers) keeps a cluster at every grid point that reaches rows
+if {![info exists spare_empty_rows]} {
+  set spare_empty_rows 0
+}
 # Rows of clusters spare_pitch apart in x, and close enough in y that a cell midway between
 # four of them is within reach
 set core [[block] getCoreArea]
@@ -74,7 +79,8 @@ for {set row 0} {$row < $grid_rows} {incr row} {
     set x [expr {[microns [$core xMin]] + ($column + 0.5) * $core_width / $grid_columns}]
     set y [expr {[microns [$core yMin]] + ($row + 0.5) * $core_height / $grid_rows}]
     set site [onto_rows $x $y]
-    if {[llength [beyond_reach [list $site] $cells $spare_reach]] == 0} {
+    if {[llength [beyond_reach [list $site] $cells $spare_reach]] == 0
+        || ($spare_empty_rows && [llength [beyond_reach [list $site] $sites 5.0]])} {
       lappend sites $site
     }
   }

@@ -49,6 +49,8 @@ set spare_share 0.040
 set spare_reach 25.0
 set spare_pitch 40.0
 set spare_anchors {}
+# The tree and repair put buffers in side strips beside the partitions where placement left none
+set spare_empty_rows 1
 set setup_margin 0
 
 # CLOCK TREE AND REPAIR
