@@ -62,21 +62,27 @@ proc next_scan_input {net} {
   return {}
 }
 
-# The first pin on the way from a net to a port, through buffers and inverters only
+# The pin to move when a chain's last flop changes: walking back from the port through buffers
+# and inverters, the last pin whose net serves the port alone. A cell whose output also feeds
+# logic stays where it is (at the top, lane_enable[0] reached scan_out[6] through the inverter
+# that drives u_lane0/cfg_enable). Empty where the walk does not reach net.
 proc port_sink {net port} {
   global scan_buffer_pattern
-  foreach bterm [$net getBTerms] {
-    if {$bterm eq $port} { return [list bterm $bterm] }
+  set sink [list bterm $port]
+  set moving 1
+  set current [$port getNet]
+  while {$current ne $net} {
+    set driver [$current getFirstOutput]
+    if {$driver eq "NULL"} { return {} }
+    set inst [$driver getInst]
+    if {![regexp $scan_buffer_pattern [[$inst getMaster] getName]]} { return {} }
+    if {[llength [scan_loads $current]] + [llength [$current getBTerms]] > 1} { set moving 0 }
+    set input [$inst findITerm A]
+    if {$moving} { set sink [list iterm $input] }
+    set current [$input getNet]
+    if {$current eq "NULL"} { return {} }
   }
-  foreach iterm [scan_loads $net] {
-    set inst [$iterm getInst]
-    if {![regexp $scan_buffer_pattern [[$inst getMaster] getName]]} continue
-    set output [[$inst findITerm Y] getNet]
-    if {$output ne "NULL" && [llength [port_sink $output $port]]} {
-      return [list iterm $iterm]
-    }
-  }
-  return {}
+  return $sink
 }
 
 proc centre_of {box} {
