@@ -87,6 +87,8 @@ planned                            52,295     25,693    22,207  257,080
 requirements' estimate             23,000     18,000    12,000  122,000
 measured, run r16                  61,030     30,479    33,127  307,726
 hold repair measured, run r16      11,763     6,110     12,190  65,352
+measured, run r18                  50,657     24,501    19,818  246,947
+hold repair measured, run r18      2,518      426       201     10,699
 =================================  =========  ========  ======  =======
 
 Other repair is the rebuffering, remapping, slew and wire-length repair from
@@ -95,11 +97,12 @@ in the map and 160 at the top), which the plan still counts as logic. Tap and
 end cells are not placed cells: 2,698 in a lane, 3,637 in the map and 7,556 at
 the top.
 
-The run r16 layouts do not meet the plan, and the totals check fails each
-level and the total on them. Hold repair is 19.3% of the lane's placed cells,
-20.0% of the map's and 36.8% of the top's. The other kinds are taken from the
-same layouts, so hold repair alone puts each level over its plan. The section
-Floorplan gives the cause in the partitions.
+The run r16 layouts did not meet the plan: hold repair was 19.3% of the
+lane's placed cells, 20.0% of the map's and 36.8% of the top's. Its causes
+were fixed in the flow and the budgets (see Clock tree and the run record
+"Closure of A0: hold repair at its cause"), and the run r18 layouts meet the
+plan at every level, with hold repair at 4.97%, 1.74% and 1.01%. They are
+still 2.02 times the requirements' estimate.
 
 The totals check (``make check-totals``) compares each level's placed cells
 and their total with the planned figures, which stand in a table at the top of
@@ -498,13 +501,13 @@ about 9,000 to 12,000 delay cells. With those, the lane reached 49.4% in its fir
 outline. The outlines were then solved from the routed areas of run r10
 (9,298 um2 of cells in the lane and 4,454 um2 in the map, 46.9% and 51.9% with
 rows one row short of the edges). The rows now stop two rows short, and the
-routed layouts of run r16 give:
+routed layouts of run r18, with hold repair fixed at its cause, give:
 
 =====  ============  ==========  =================  ===========
 level  routed cells  macros      core (rows)        utilization
 =====  ============  ==========  =================  ===========
-lane   9,340 um2     3,803 um2   352.08 x 78.84 um  47.35%
-map    4,493 um2     11,236 um2  352.08 x 85.32 um  52.36%
+lane   8,774 um2     3,803 um2   352.08 x 78.84 um  45.31%
+map    4,201 um2     11,236 um2  352.08 x 85.32 um  51.39%
 =====  ============  ==========  =================  ===========
 
 The outlines are 352.08 x 79.92 um (lane) and 352.08 x 86.40 um (map). The
@@ -579,7 +582,23 @@ that the tree builder left on leaves of their own join the nearest leaf that
 clocks working registers. At the top, a spare flop more than 40 um from every
 such leaf (in the side strips and the south margin) keeps the tree builder's
 leaf: moved onto working leaves up to 120 um away, such flops saw 85 ps of
-clock slew against the limit of 60. The top's tree is balanced to the partitions'
+clock slew against the limit of 60.
+
+Once the tree stands, the scan flops of each clock domain are dealt to its
+chains again a leaf at a time, and within a chain the leaves follow in falling
+clock arrival, so that a shift path between two leaves is captured no later
+than it is launched. Each chain ends on the flop near its ports whose output
+comes earliest and starts on the latest-clocked one, because the top times
+both port paths in one cycle. Hold is repaired from global routing on,
+against a 5 ps margin and at ends that miss it only, with the HB2 to HB4 delay
+cells, and estimates from global routing on follow the extraction rules.
+Before these changes, scan hops between leaves, padding of ends that met hold
+narrowly and the top's clock estimate, 56 ps late after global routing, put
+in most of the hold-repair cells (run r16: 7,965 of the lane's 11,763 on scan
+hops, 7,379 of the top's 12,190 on outputs that met hold by over 100 ps once
+extracted).
+
+The top's tree is balanced to the partitions'
 insertion delays, which their timing views carry. Paths between partitions run
 flop to flop, so the skew between partitions comes straight out of their
 slack, and the flat timing run measures it.
@@ -605,7 +624,8 @@ Test
 ----
 
 Every level has full scan. Flops are swapped to scan flops after the
-floorplan and stitched by location after global placement. A chain holds one
+floorplan and stitched by location after global placement, then dealt again
+by clock leaf once the tree stands (see Clock tree). A chain holds one
 clock domain, so no lockup latch is needed, and no chain ends on a
 synchronizer's first stage. The chains of one clock domain are balanced
 within 10%, and every chain holds at most 1,000 flops. A lane has 11,607 flops
@@ -627,8 +647,10 @@ the top, whose port buffers double its cell area. They are sized at 4.5% of the
 cell area in the partitions and 4% at the top, where each cluster's last cell
 takes the share a little over (4.56% in the lane, 4.60% in the map and 4.83%
 at the top). Hold repair and the clock tree come later, so in the routed A0
-databases of run r16 unused spares hold 3.75% of the lane's standard-cell area,
-3.66% of the map's and 3.11% of the top's. B0 must leave at least 3% unused at
+databases of run r18 unused spares hold 3.99% of the lane's standard-cell area,
+3.86% of the map's and 4.01% of the top's. The top keeps a cluster at every
+grid point that reaches its rows, since the tree and repair put buffers in
+side strips where placement left none. B0 must leave at least 3% unused at
 every level, and it uses no spare at the top. No cell centre lies
 more than 25 um from a cluster centre, which rows of clusters 40 um apart meet.
 Spare flops carry no dont_touch, so the tree builder hangs them on its leaves,

@@ -38,3 +38,7 @@ r16,2026-12-23,5e3f402,flat,flat timing,24.5,0,9.7,,,,307726,top-supply-and-clea
 r16,2026-12-23,a95148d,siit_lane,sign-off (PASS),1.2,0,11.4,,0,9262,,top-supply-and-clean-signoff.rst
 r16,2026-12-23,a95148d,siit_map,sign-off (PASS),17.7,0,10.8,,0,4387,,top-supply-and-clean-signoff.rst
 r17,2026-12-23,7f3675c,siit,sign-off (PASS),24.7,0,8.2,,0,3537,,top-supply-and-clean-signoff.rst
+r18,2026-12-23,20e66c8,siit_lane,route (hold repair at its cause),14.6,0,5.1,,0,8774,50657,hold-repair-closure.rst
+r18,2026-12-23,20e66c8,siit_map,route (hold repair at its cause),45.7,0,5.7,,0,4201,24501,hold-repair-closure.rst
+r18,2026-12-23,20e66c8,siit,route (hold repair at its cause),34.2,0,5.3,,0,2605,19818,hold-repair-closure.rst
+r18,2026-12-23,20e66c8,flat,flat timing,14.5,0,5.1,,,,246947,hold-repair-closure.rst

@@ -116,7 +116,7 @@ set placed 0
 set unclassed 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isFiller] || [string match "TAPCELL*" [$master getName]]} continue
+  if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER} || [regexp {^(FILLER|DECAP)} [$master getName]]} continue
   incr placed
   if {![is_hold $inst]} continue
   incr total
