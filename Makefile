@@ -168,3 +168,4 @@ b0-rtl: build/b0/rtl.done
 # B0's layout stage and the stepping's own checks
 include flow/b0.mk
 include scripts/b0_checks.mk
+include tb/b0.mk

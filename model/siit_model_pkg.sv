@@ -1,6 +1,7 @@
 package siit_model_pkg;
 
-  parameter bit B0 = 1'b0;  // stepping B0: RFC 8021 fragment header rule and path MTU floor
+  // The bench sets this from +revision before any traffic, so one build checks both steppings.
+  bit b0 = 1'b0;  // stepping B0: RFC 8021 fragment header rule and path MTU floor
 
   // TYPES
   typedef struct packed {
@@ -238,7 +239,7 @@ package siit_model_pkg;
     src6 = src_hit ? src.addr : {cfg.prefix, src4};
     dst6 = dst_hit ? dst.addr : {cfg.prefix, dst4};
     mtu = dst_hit ? int'(dst.mtu) : int'(cfg.mtu);
-    if (B0 && dst_hit && mtu < 1280)
+    if (b0 && dst_hit && mtu < 1280)
       mtu = 1280;
     outcome.mtu = mtu[15:0];
 
@@ -262,7 +263,7 @@ package siit_model_pkg;
 
     over20 = (total + 20 > mtu);
     over28 = (total + 28 > mtu);
-    if (B0) begin
+    if (b0) begin
       cut  = !df && (frag_in ? over28 : over20);
       flag = frag_in || cut;
     end else begin

@@ -146,6 +146,7 @@ package siit_tb_pkg;
 
     // RUN STATE
     string      test_name = "rfc7915";
+    string      revision = "A0";
     int         seed = 1;
     int         errors = 0;
     longint     cycle = 0;
@@ -894,10 +895,9 @@ package siit_tb_pkg;
     endtask
 
     // RFC 7915 CASES
-    // Each case file holds bytes in hex; an output file holds its packets back to back. Two
-    // DF-clear cases carry no fragment header in B0 and have their own output files.
-    task automatic load_case(string name, int first_code, int packets, output datagram dgram,
-                             output result expected);
+    // Each case file holds bytes in hex; an output file holds its packets back to back.
+    task automatic load_case(string name, string output_name, int first_code, int packets,
+                             output datagram dgram, output result expected);
       byte unsigned bytes_in  [0:2047];
       byte unsigned bytes_out [0:4095];
       int           total;
@@ -907,10 +907,7 @@ package siit_tb_pkg;
       foreach (bytes_out[i])
         bytes_out[i] = 8'h00;
       $readmemh({"tests/cases/", name, "_in.hex"}, bytes_in);
-      if (B0 && (name == "udp_map" || name == "esp"))
-        $readmemh({"tests/cases/", name, "_out_b0.hex"}, bytes_out);
-      else
-        $readmemh({"tests/cases/", name, "_out.hex"}, bytes_out);
+      $readmemh({"tests/cases/", output_name, ".hex"}, bytes_out);
       total = {bytes_in[2], bytes_in[3]};
       dgram = new();
       for (int i = 0; i < total; i++) begin
@@ -962,6 +959,29 @@ package siit_tb_pkg;
       $display("case %s: model agrees with the case file (%0d beats)", name, outcome.beats.size());
     endfunction
 
+    // OUTPUT SHAPES
+    // A shape typed from the specification is held against the model before the datagram is sent,
+    // and the scoreboard then holds the output to the model. P is one packet without a fragment
+    // header, H one packet with one, C a cut into fragments, and a digit the first-beat code.
+    // length is the payload length field of the first packet. The table is taken as of the next
+    // cycle, the earliest acceptance, so that a write that ended in this one counts.
+    function automatic void check_shape(string what, datagram dgram, byte shape, int length = -1);
+      result outcome = translate(dgram, committed(row_of(dgram.src_key()), cycle + 1),
+                                 committed(row_of(dgram.dst_key()), cycle + 1), cfg);
+      beat_t first = outcome.beats[0];
+      int    seen_length = {first.data[39:32], first.data[47:40]};
+      byte   seen;
+      if (outcome.first_code != 0)
+        seen = 8'h30 + 8'(outcome.first_code);
+      else if (outcome.cut)
+        seen = outcome.packets > 1 ? "C" : "c";
+      else
+        seen = first.data[55:48] == 8'd44 ? "H" : "P";
+      if (seen != shape || (outcome.first_code == 0 && length >= 0 && seen_length != length))
+        fail($sformatf("%s (%s, revision %s): the model gives shape %s with payload length %0d, the typed table %s with %0d",
+                       what, describe(dgram), revision, string'(seen), seen_length, string'(shape), length));
+    endfunction
+
     function automatic bit [511:0] keep_mask(bit [63:0] keep);
       bit [511:0] mask;
       for (int i = 0; i < 64; i++)
@@ -974,8 +994,19 @@ package siit_tb_pkg;
                              "tcp_later_fragment", "icmp", "tcp_cut"};
       int      codes [8] = '{0, 0, 0, 0, 0, 0, 6, 0};
       int      packets [8] = '{1, 1, 1, 1, 1, 1, 1, 3};
+      string   outputs [8];
       bit [31:0] pool[$];
       watchdog_cycles = 60000;
+
+      // B0 outputs of their own: the DF-clear cases lose their fragment header, and tcp_cut's path
+      // MTU of 100 is used as 1,280, so it leaves whole
+      foreach (names[c]) begin
+        outputs[c] = {names[c], "_out"};
+        if (b0 && (names[c] == "udp_map" || names[c] == "esp" || names[c] == "tcp_cut"))
+          outputs[c] = {names[c], "_out_b0"};
+      end
+      if (b0)
+        packets[7] = 1;
 
       // Explicit map of the cases
       table_add(32'hC6336407, 128'h20010db8_00640000_00000000_00000007, 16'd1500);
@@ -986,7 +1017,7 @@ package siit_tb_pkg;
       foreach (names[c]) begin
         datagram dgram;
         result   expected;
-        load_case(names[c], codes[c], packets[c], dgram, expected);
+        load_case(names[c], outputs[c], codes[c], packets[c], dgram, expected);
         check_model_case(names[c], dgram, expected);
         for (int lane = 0; lane < 4; lane++) begin
           send(lane, dgram);
@@ -996,7 +1027,7 @@ package siit_tb_pkg;
       foreach (names[c]) begin
         datagram dgram;
         result   expected;
-        load_case(names[c], codes[c], packets[c], dgram, expected);
+        load_case(names[c], outputs[c], codes[c], packets[c], dgram, expected);
         for (int lane = 0; lane < 4; lane++)
           send(lane, dgram);
       end
@@ -1021,6 +1052,27 @@ package siit_tb_pkg;
         lanes[lane].gap_percent = 0;
     endtask
 
+    // CUT AND FRAGMENT HEADER AT THE THRESHOLDS
+    // Rows are total lengths from MTU - 28 to MTU - 19. Columns are DF clear and then DF set, each
+    // with no fragment flags, MF, an offset of 185, and MF with that offset.
+    task automatic boundary_shapes(string where, int mtu, bit [31:0] src, bit [31:0] dst);
+      string a0_shapes [10] = '{"HHHHPHHH", "CCCCP888", "CCCCP888", "CCCCP888", "CCCCP888",
+                                "CCCCP888", "CCCCP888", "CCCCP888", "CCCCP888", "CCCC8888"};
+      string b0_shapes [10] = '{"PHHHPHHH", "PCCCP888", "PCCCP888", "PCCCP888", "PCCCP888",
+                                "PCCCP888", "PCCCP888", "PCCCP888", "PCCCP888", "CCCC8888"};
+      int    lane = 0;
+      for (int row = 0; row < 10; row++)
+        for (int column = 0; column < 8; column++) begin
+          datagram dgram = build(mtu - 28 + row, (row + column) % 2 ? 8'd17 : 8'd6, src, dst, column[2],
+                                 column[0], column[1] ? 185 : 0);
+          check_shape($sformatf("%s, MTU - %0d", where, 28 - row), dgram,
+                      b0 ? b0_shapes[row][column] : a0_shapes[row][column]);
+          send(lane, dgram);
+          lane = (lane + 1) % 4;
+        end
+      wait_idle();
+    endtask
+
     // CUTS
     task automatic test_cuts();
       bit [31:0] key1280 = 32'h0A000001;
@@ -1029,7 +1081,7 @@ package siit_tb_pkg;
       bit [31:0] key56   = 32'h0A000304;
       bit [31:0] key9216 = 32'h0A000405;
       bit [31:0] key9100 = 32'h0A000506;
-      bit [31:0] key1279 = 32'h0A000607;
+      bit [31:0] key_odd = 32'h0A000607;   // 1,279, or 1,283 in B0
       bit [31:0] key1501 = 32'h0A000708;
       bit [31:0] src   = 32'hC0000201;
       bit [31:0] miss  = 32'hC6336411;
@@ -1077,19 +1129,25 @@ package siit_tb_pkg;
         end
       wait_idle();
 
-      // The same boundaries at odd path MTUs, on every lane and through every record of a lane
-      table_add(key1279, random_addr6(), 16'd1279);
+      // Typed shapes at the default path MTU on a miss and at a hit of 1,500
+      boundary_shapes("default path MTU", 1280, src, miss);
+      boundary_shapes("hit of 1,500", 1500, src, key1500);
+
+      // The same boundaries at odd path MTUs, on every lane and through every record of a lane.
+      // B0 would use 1,279 as 1,280, so it takes 1,283, and its threshold for a datagram that is
+      // not a fragment is MTU - 20 with DF clear too.
+      table_add(key_odd, random_addr6(), b0 ? 16'd1283 : 16'd1279);
       table_add(key1501, random_addr6(), 16'd1501);
       for (int l = 0; l < 4; l++) begin
         lanes[l].gap_percent = $urandom_range(20);
         lanes[l].ready_percent = 35;
         for (int n = 0; n < 72; n++) begin
-          int  mtu = n % 2 ? 1501 : 1279;
+          int  mtu = n % 2 ? 1501 : b0 ? 1283 : 1279;
           bit  df = $urandom_range(1);
           bit  mf = $urandom_range(2) == 0;
           int  offset = $urandom_range(3) == 0 ? 64 : 0;
-          int  total = (df && !mf && offset == 0 ? mtu - 20 : mtu - 28) + ($urandom_range(3) == 0);
-          send(l, build(total, 8'd6, n % 3 == 0 ? random_key() : src, n % 2 ? key1501 : key1279, df, mf,
+          int  total = ((df || b0) && !mf && offset == 0 ? mtu - 20 : mtu - 28) + ($urandom_range(3) == 0);
+          send(l, build(total, 8'd6, n % 3 == 0 ? random_key() : src, n % 2 ? key1501 : key_odd, df, mf,
                         offset));
         end
       end
@@ -1318,6 +1376,65 @@ package siit_tb_pkg;
       return key;
     endfunction
 
+    // PATH MTU OF A HIT AND DEFAULT PATH MTU
+    // Each string gives the shapes of total lengths 100, 1,260 and 1,261 with DF clear and 1,261
+    // with DF set, and the lengths their first packets' payload length fields. The last entry is a
+    // miss at the default path MTU of 1,280.
+    task automatic floor_shapes(bit [31:0] src);
+      int        mtus [8] = '{0, 47, 55, 56, 1279, 1280, 1500, -1};
+      string     a0_shapes [8] = '{"9998", "9998", "9998", "CCC8", "HCC8", "HCC8", "HHHP", "HCC8"};
+      string     b0_shapes [8] = '{"PPC8", "PPC8", "PPC8", "PPC8", "PPC8", "PPC8", "PPPP", "PPC8"};
+      int        a0_lengths [8][4] = '{'{-1, -1, -1, -1}, '{-1, -1, -1, -1}, '{-1, -1, -1, -1},
+                                       '{16, 16, 16, -1}, '{88, 1232, 1232, -1}, '{88, 1240, 1240, -1},
+                                       '{88, 1248, 1249, 1241}, '{88, 1240, 1240, -1}};
+      int        b0_lengths [8][4] = '{'{80, 1240, 1240, -1}, '{80, 1240, 1240, -1}, '{80, 1240, 1240, -1},
+                                       '{80, 1240, 1240, -1}, '{80, 1240, 1240, -1}, '{80, 1240, 1240, -1},
+                                       '{80, 1240, 1241, 1241}, '{80, 1240, 1240, -1}};
+      int        totals [4] = '{100, 1260, 1261, 1261};
+      bit [31:0] keys [8];
+      bit        taken [bit [9:0]];
+      datagram   dgram;
+      foreach (keys[i]) begin
+        do
+          keys[i] = key_in_bank(i % 4);
+        while (taken.exists(row_of(keys[i])));
+        taken[row_of(keys[i])] = 1'b1;
+        if (mtus[i] >= 0)
+          table_add(keys[i], random_addr6(), 16'(mtus[i]));
+      end
+      foreach (keys[i])
+        for (int k = 0; k < 4; k++) begin
+          dgram = build(totals[k], k % 2 ? 8'd17 : 8'd6, src, keys[i], k == 3);
+          check_shape(mtus[i] < 0 ? "miss at the default path MTU" : $sformatf("hit of path MTU %0d", mtus[i]),
+                      dgram, b0 ? b0_shapes[i][k] : a0_shapes[i][k], b0 ? b0_lengths[i][k] : a0_lengths[i][k]);
+          send((i + k) % 4, dgram);
+        end
+
+      // A source hit of path MTU 0 leaves the destination's miss at the default
+      dgram = build(1261, 8'd6, keys[0], keys[7]);
+      check_shape("source hit of path MTU 0", dgram, "C", 1240);
+      send(0, dgram);
+      dgram = build(1260, 8'd6, keys[1], keys[7]);
+      check_shape("source hit of path MTU 47", dgram, b0 ? "P" : "C", 1240);
+      send(1, dgram);
+      wait_idle();
+
+      // A default path MTU of 1,400 is used as written, on a miss only
+      set_mtu(1400);
+      for (int k = 0; k < 4; k++) begin
+        dgram = build(k < 2 ? 1380 : 1381, 8'd6, src, keys[7], k % 2);
+        check_shape("miss at a default path MTU of 1,400", dgram,
+                    k % 2 ? (k == 3 ? "8" : "P") : (k == 2 || !b0 ? "C" : "P"), 1360);
+        send(k, dgram);
+        dgram = build(1381, 8'd17, src, keys[5 + k % 2]);
+        check_shape("hit beside a default path MTU of 1,400", dgram, k % 2 ? (b0 ? "P" : "H") : "C",
+                    k % 2 ? (b0 ? 1361 : 1369) : 1240);
+        send(k, dgram);
+      end
+      wait_idle();
+      set_mtu(1280);
+    endtask
+
     task automatic test_map();
       bit [31:0] src = 32'hC0000201;
       bit [31:0] keys [8];
@@ -1366,6 +1483,7 @@ package siit_tb_pkg;
         send(i % 4, build(1300, 8'd6, src, mtu_keys[i], 1'b0, 1'b1, 8));
       end
       wait_idle();
+      floor_shapes(src);
 
       // Default path MTU never below 1,280
       reg_write(MTU, 32'd100);
@@ -1569,21 +1687,9 @@ package siit_tb_pkg;
       end
     endfunction
 
-    // A table read that only takes a cycle of the row's bank; its result is not read back.
-    task automatic bank_cycle(bit [9:0] row);
-      table_register(TBL_ROW, {22'b0, row});
-      table_command_active = 1'b1;
-      reg_write(TBL_CMD, 32'd2);
-      wait_not_busy();
-      table_command_active = 1'b0;
-      for (int i = 0; i < 4; i++)
-        table_shadow.delete(TBL_ADDR0 + 4*i);
-      table_shadow.delete(TBL_KEY);
-      table_shadow.delete(TBL_MTU);
-    endtask
-
     task automatic flood_bank(int bank);
       bit [31:0] pool[$];
+      int        sent [4] = '{0, 0, 0, 0};
       bit [127:0] addr = random_addr6();
       hit_keys(bank, pool);
       while (pool.size() < 8) begin
@@ -1594,18 +1700,56 @@ package siit_tb_pkg;
         end
       end
 
-      // Each lane steps through the keys in turn, so its four cache entries never hold the next
-      // key, and the lanes send at different rates, so the queue fills to every depth.
-      for (int lane = 0; lane < 4; lane++) begin
-        lanes[lane].gap_percent = 15 * lane;
-        for (int n = 0; n < 120; n++)
-          send(lane, build($urandom_range(60, 40), $urandom_range(1) ? 8'd6 : 8'd17,
-                           pool[(2*n + 3*lane) % pool.size()], pool[(2*n + 3*lane + 1) % pool.size()],
-                           $urandom_range(1)));
+      // A full queue is written at its last slot only in a cycle without a pop, which a host read
+      // gives, and the lane that the rotating priority ranks first takes it. Each lane steps
+      // through the keys in turn, so its four cache entries never hold the next key, and its queue
+      // is topped up before each read so that it still offers more than its share when the read
+      // lands. A read's own crossing outlasts the command before it, so none finds the table
+      // busy. The random spacing in APB cycles moves the reads against the four-cycle rotation,
+      // which a fixed spacing would meet at the same lanes every time. Every eighth datagram lies
+      // at a threshold of the path MTU of 1,500, with or without MF, and its comparisons are made
+      // from its registered length while its answers are still on the way.
+      table_register(TBL_ROW, {22'b0, 8'($urandom), 2'(bank)});
+      table_command_active = 1'b1;
+      for (int read = 0; read < 24; read++) begin
+        for (int lane = 0; lane < 4; lane++) begin
+          lanes[lane].gap_percent = 15 * lane;
+          while (lanes[lane].queue.size() < 48) begin
+            int length = sent[lane] % 8 == 7 ? 1500 - 28 + 8 * $urandom_range(1) + $urandom_range(1) :
+                                               $urandom_range(60, 40);
+            send(lane, build(length, $urandom_range(1) ? 8'd6 : 8'd17,
+                             pool[(2*sent[lane] + 3*lane) % pool.size()],
+                             pool[(2*sent[lane] + 3*lane + 1) % pool.size()], $urandom_range(1),
+                             $urandom_range(1)));
+            sent[lane]++;
+          end
+        end
+        if (read == 0)
+          wait_cycles(60);
+        reg_write(TBL_CMD, 32'd2);
+        repeat ($urandom_range(3)) @(negedge vif.apb_pclk);
       end
-      wait_cycles(30);
-      while (lanes[0].queue.size() > 20)
-        bank_cycle({8'($urandom), 2'(bank)});
+      wait_idle();
+
+      // Bursts from every lane at once fill the empty queue by up to four entries a cycle, so
+      // that each slot is written from each rank, and a host read that lands inside the burst
+      // writes the last slot.
+      for (int burst = 0; burst < 32; burst++) begin
+        for (int lane = 0; lane < 4; lane++) begin
+          lanes[lane].gap_percent = 0;
+          for (int n = 0; n < 12; n++)
+            send(lane, build(40, n % 2 ? 8'd6 : 8'd17, pool[$urandom_range(pool.size() - 1)],
+                             pool[$urandom_range(pool.size() - 1)]));
+        end
+        reg_write(TBL_CMD, 32'd2);
+        wait_idle();
+      end
+      wait_not_busy();
+      table_command_active = 1'b0;
+      for (int i = 0; i < 4; i++)
+        table_shadow.delete(TBL_ADDR0 + 4*i);
+      table_shadow.delete(TBL_KEY);
+      table_shadow.delete(TBL_MTU);
       wait_idle();
       for (int lane = 0; lane < 4; lane++)
         lanes[lane].gap_percent = 0;
@@ -1835,17 +1979,20 @@ package siit_tb_pkg;
           send(lane, build(40, 8'd6, key_in_bank($urandom_range(1)), key_in_bank($urandom_range(1))));
       wait_idle();
 
-      // Lengths at the cut and code 8 boundaries whose answers wait behind a busy bank
+      // Lengths at both thresholds, with and without DF and MF, whose answers wait behind a busy
+      // bank
       for (int lane = 0; lane < 4; lane++)
-        for (int n = 0; n < 12; n++) begin
+        for (int n = 0; n < 16; n++) begin
           bit df = n % 2;
           send(lane, build(40, 8'd17, key_in_bank(2), key_in_bank(2)));
           send(lane, build(40, 8'd17, key_in_bank(2), key_in_bank(2)));
-          send(lane, build((df ? 1280 - 20 : 1280 - 28) + (n % 4 >= 2), 8'd6, key_in_bank(2), key_in_bank(2), df));
+          send(lane, build((n % 4 < 2 ? 1280 - 28 : 1280 - 20) + (n / 4) % 2, 8'd6, key_in_bank(2),
+                           key_in_bank(2), df, n >= 8));
         end
       wait_idle();
       check_counters();
       stored_records(keys[1]);
+      stored_long_records(keys[1]);
       check_counters();
     endtask
 
@@ -1885,6 +2032,55 @@ package siit_tb_pkg;
         for (int lane = 0; lane < 4; lane++) begin
           $display("lane %0d holds %0d datagrams from record %0d with its output stalled", lane,
                    74 - lanes[lane].queue.size(), first_record);
+          lanes[lane].ready_percent = 60;
+        end
+        wait_idle();
+      end
+      for (int lane = 0; lane < 4; lane++)
+        lanes[lane].ready_percent = 100;
+    endtask
+
+    // Long and one-beat datagrams take turns behind a held exception, so each stored record is
+    // followed by one with other comparisons and often another path MTU, and a record that takes a
+    // later datagram's values shows it. Only long datagrams set the comparisons when no path MTU is
+    // under 1,280, as in B0. They lie at the thresholds, two of the path MTUs are odd, and MF is
+    // random. The first stored record moves on by 11 each round.
+    task automatic stored_long_records(bit [31:0] src);
+      bit [31:0] key1301 = key_in_bank(1);
+      bit [31:0] key1401 = key_in_bank(2);
+      table_add(key1301, random_addr6(), 16'd1301);
+      table_add(key1401, random_addr6(), 16'd1401);
+      for (int round = 0; round < 6; round++) begin
+        int first_record = 11 * round;
+        int accepted [4];
+        for (int lane = 0; lane < 4; lane++) begin
+          int padding = (first_record - lanes[lane].accepted_datagrams) % 64;
+          if (padding < 0)
+            padding += 64;
+          for (int n = 0; n < padding; n++)
+            send(lane, build(40, 8'd6, src, random_key()));
+        end
+        wait_idle();
+        for (int lane = 0; lane < 4; lane++) begin
+          accepted[lane] = lanes[lane].accepted_datagrams;
+          lanes[lane].ready_percent = 0;
+          for (int n = 0; n < 4; n++)
+            send(lane, build(40, 8'd1, src, random_key()));
+          for (int n = 0; n < 11; n++) begin
+            int        pick = $urandom_range(2);
+            bit [31:0] dst = pick == 0 ? random_key() : pick == 1 ? key1301 : key1401;
+            int        mtu = pick == 0 ? 1280 : pick == 1 ? 1301 : 1401;
+            int        total = n % 2 ? mtu - 28 + 8 * $urandom_range(1) + $urandom_range(1) :
+                                       $urandom_range(64, 40);
+            send(lane, build(total, $urandom_range(1) ? 8'd6 : 8'd17, src, dst, $urandom_range(1),
+                             $urandom_range(1)));
+          end
+        end
+        wait_cycles(400);
+        for (int lane = 0; lane < 4; lane++) begin
+          if (lanes[lane].accepted_datagrams - accepted[lane] != 15)
+            fail($sformatf("test setup: lane %0d took %0d of 15 datagrams with its output stalled", lane,
+                           lanes[lane].accepted_datagrams - accepted[lane]));
           lanes[lane].ready_percent = 60;
         end
         wait_idle();
@@ -2494,9 +2690,15 @@ package siit_tb_pkg;
       clear_model();
       void'($value$plusargs("test=%s", test_name));
       void'($value$plusargs("seed=%d", seed));
+      void'($value$plusargs("revision=%s", revision));
       void'($urandom(seed));
+      if (revision == "B0")
+        b0 = 1'b1;
+      else if (revision != "A0")
+        fail($sformatf("unknown revision %s", revision));
       running = 1'b1;
-      $display("test %s, seed %0d, core_clk period %0.4f ns", test_name, seed, period_ns);
+      $display("test %s, seed %0d, revision %s, core_clk period %0.4f ns", test_name, seed, revision,
+               period_ns);
       initial_reset();
       case (test_name)
         "rfc7915":     test_rfc7915();
