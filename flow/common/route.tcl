@@ -52,7 +52,9 @@ reroute_violations
 
 # REPAIR ON EXTRACTED PARASITICS
 # The last setup and hold misses are mended on the routed design, and only the nets that the
-# repair touched are routed again
+# repair touched are routed again. Rerouting moves neighbouring wires, so the round repeats on a
+# new extraction while an end still misses, up to routed_rounds times (one round left an SRAM
+# input of the lane 2.3 ps short, run r19).
 proc extracted_timing {} {
   extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
   write_spef $::env(BUILD_DIR)/route.spef
@@ -60,12 +62,22 @@ proc extracted_timing {} {
   report_worst_slack -max
   report_worst_slack -min
 }
-if {[catch extracted_timing message]} {
-  puts "WARNING: routed repair left out, since extraction refused the layout: $message"
-} else {
+if {![info exists routed_hold_margin]} {
+  set routed_hold_margin $hold_margin
+}
+set routed_rounds 3
+for {set round 1} {$round <= $routed_rounds} {incr round} {
+  if {[catch extracted_timing message]} {
+    puts "WARNING: routed repair left out, since extraction refused the layout: $message"
+    break
+  }
+  set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  puts [format "routed round %d: setup %.2f ps, hold %.2f ps" $round $setup_slack $hold_slack]
+  if {$round > 1 && $setup_slack >= 0 && $hold_slack >= 0} break
   global_route -start_incremental
   repair_timing -setup -setup_margin $setup_margin
-  repair_timing -hold -hold_margin $hold_margin -hold_missed_only -setup_margin $setup_margin -max_buffer_percent 50
+  repair_timing -hold -hold_margin $routed_hold_margin -hold_missed_only -setup_margin $setup_margin -max_buffer_percent 50
   detailed_placement
   global_route -end_incremental
   detailed_route -output_drc $::env(BUILD_DIR)/route_drc.rpt {*}$route_args

@@ -48,6 +48,10 @@ set setup_margin 10
 # repair strung chains of it where one larger cell serves.
 set hold_cells {HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set hold_margin 5
+# On the routed lane, sign-off read hold up to 5.4 ps below the flow's own extraction on ingress
+# paths without delay cells (in_tdata[465]: -0.35 ps against +4.5 ps, run r19), so the last
+# repair keeps 6.5 ps
+set routed_hold_margin 6.5
 set clock_min_layer M4
 
 # ROUTING
