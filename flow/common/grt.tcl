@@ -132,6 +132,7 @@ if {$route_repair_design} {
 repair_timing -setup -setup_margin $setup_margin
 # Only ends that miss the margin get delay cells. By default the repair also pads ends that meet
 # it narrowly, which put in about a thousand cells a stage in the lane for a handful of misses.
+hold_port_extra
 repair_timing -hold -hold_margin $hold_margin -hold_missed_only -setup_margin $setup_margin -max_buffer_percent 50
 # Delay cells are weak, and one on a long wire breaks the slew limit
 if {$route_repair_design} {

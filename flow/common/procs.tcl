@@ -193,3 +193,11 @@ proc clear_pins_of_straps {} {
   }
   error "pins still under supply straps after four passes"
 }
+
+# Extra hold on some output ports for this session only: {ports ps ...} in the level's setup
+proc hold_port_extra {} {
+  if {![info exists ::port_hold_extra]} return
+  foreach {pattern extra} $::port_hold_extra {
+    set_output_delay {*}$::core_outside -min -$extra [get_ports $pattern]
+  }
+}

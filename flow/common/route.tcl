@@ -77,6 +77,7 @@ for {set round 1} {$round <= $routed_rounds} {incr round} {
   if {$round > 1 && $setup_slack >= 0 && $hold_slack >= 0} break
   global_route -start_incremental
   repair_timing -setup -setup_margin $setup_margin
+  hold_port_extra
   repair_timing -hold -hold_margin $routed_hold_margin -hold_missed_only -setup_margin $setup_margin -max_buffer_percent 50
   detailed_placement
   global_route -end_incremental

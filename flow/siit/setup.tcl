@@ -49,6 +49,13 @@ set spare_share 0.040
 set spare_reach 25.0
 set spare_pitch 40.0
 set spare_anchors {}
+# The top's own timing counts port delays from the mean arrival of its own registers, sign-off's
+# flat timing from that of all registers, which the partitions' dominate. The top's own chain
+# ends beside the north edge are clocked about 70 ps before that mean at the fast corner, which
+# put scan_out[4] and scan_out[6] 6 to 10 ps short of hold in flat timing (run r20), so hold
+# repair keeps 80 ps more on the top's own scan outputs (a flow setting; the constraints keep the
+# locked minimum of 0).
+set port_hold_extra {{scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]} 80}
 # The tree and repair put buffers in side strips beside the partitions where placement left none
 set spare_empty_rows 1
 set setup_margin 0
