@@ -166,3 +166,47 @@ map read to response, worst bank    553.3 ps   32.2 ps   26 (banks 1 and 2)
 Every path is over its margin (150 ps on the map path) and every register has
 each spare kind within 19 um, so A0 needs no fix for B0. The paths into
 ``gt20`` and ``gt28`` have 54 ps, but B0 does not change them.
+
+Sign-off
+--------
+
+Run r19 cloned commit 20e66c8 into an empty folder and ran ``make signoff``
+with an empty ``HOME``. It stopped after 1,776 s at ``siit_lane``, the first
+level, with SIGNOFF FAIL: hold at the fast corner missed by 0.35 ps at
+``in_tdata[465]`` to ``u_ingress.west_data[465]``, a path without delay cells
+that the flow's own extraction put at +4.5 ps, and the recorded figures of
+run r16 no longer matched (cell area, setup slack). Every other check of the
+lane passed. The map and the top were not signed off in that run.
+
+Run r20 then changed the routed repair, which now repeats on a new extraction
+while an end misses, and keeps 6.5 ps of hold in the lane. The top's own
+timing counts its port delays from the mean arrival of its own registers, and
+flat timing from that of all registers, which the partitions' dominate; the
+top's chain ends beside the north edge are clocked about 70 ps before the
+latter at the fast corner, so flat timing found ``scan_out[4]`` 6.1 ps short
+of hold. Hold repair at the top now keeps 80 ps more on its own scan outputs,
+a flow setting beside the locked minimum of 0 in the constraints.
+
+Run r20 (commit fd0460e), in the working build, one sign-off at a time, each
+with ``--record``:
+
+::
+
+    SIGNOFF PASS siit_lane: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+      setup_slack_ns=0.021276 hold_slack_ns=0.003554 cell_area_um2=8697.6 power_mw=80.987 (1,552 s)
+    SIGNOFF PASS siit_map: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+      setup_slack_ns=0.057992 hold_slack_ns=0.003141 cell_area_um2=4095.3 power_mw=59.966 (673 s)
+
+The lock check was not applicable because the working build's checkout lies
+outside the project's folder. The lane's worst setup path at sign-off runs
+into the header RAM's write data through one delay cell that its 50 ps input
+hold needs, as the flow's own report shows (``wd_in[174]``, +4.6 ps there in
+r18); the next ones are rotator slice registers at +10 ps and more. On the r20
+layouts the own checks give: flat timing +15.0 ps setup and +5.5 ps hold;
+targets pass at the map and the top and fail at the lane on its hold-repair
+share (2,554 of 50,693 placed cells, 5.04%, a project row in the pending
+list); totals pass (247,957 placed cells, plan 257,080); the scan shift of all
+80 chains passes; the top's routed netlist is equivalent to its RTL. The lane
+and map are unchanged from r18 but for the lane's last repair. Routed
+utilization is 45.32% in the lane and 51.39% in the map; the top's rows hold
+87.76% of its core with the partitions, and its unused spares 3.89%.

@@ -42,3 +42,9 @@ r18,2026-12-23,20e66c8,siit_lane,route (hold repair at its cause),14.6,0,5.1,,0,
 r18,2026-12-23,20e66c8,siit_map,route (hold repair at its cause),45.7,0,5.7,,0,4201,24501,hold-repair-closure.rst
 r18,2026-12-23,20e66c8,siit,route (hold repair at its cause),34.2,0,5.3,,0,2605,19818,hold-repair-closure.rst
 r18,2026-12-23,20e66c8,flat,flat timing,14.5,0,5.1,,,,246947,hold-repair-closure.rst
+r19,2026-12-23,20e66c8,siit_lane,make signoff from a clean clone (FAIL: hold -0.35 ps; record),20.9,0,-0.4,,0,8695,,hold-repair-closure.rst
+r20,2026-12-23,fd0460e,siit_lane,route (routed repair in rounds; 6.5 ps kept),15.1,0,6.6,,0,8776,50693,hold-repair-closure.rst
+r20,2026-12-23,fd0460e,siit,route (80 ps more hold on the top's scan outputs),31.1,0,5.1,,0,2685,20684,hold-repair-closure.rst
+r20,2026-12-23,fd0460e,flat,flat timing,15.0,0,5.5,,,,247957,hold-repair-closure.rst
+r20,2026-12-23,fd0460e,siit_lane,sign-off (PASS),21.3,0,3.6,,0,8698,,hold-repair-closure.rst
+r20,2026-12-23,fd0460e,siit_map,sign-off (PASS),58.0,0,3.1,,0,4095,,hold-repair-closure.rst
