@@ -49,6 +49,7 @@ $(B0_DIR)/$(1)/final.gds: $(B0_DIR)/$(1)/final.def $$(call stamped,flow/common/g
 
 # Views, one session a corner, as for A0
 $(B0_DIR)/$(1)/views.sdc: $$(call stamped,$$(LAYOUT_SDC_$(1)))
+	@mkdir -p $$(@D)
 	sed '/^set_driving_cell/d' $$(LAYOUT_SDC_$(1)) > $$@
 
 $(B0_DIR)/$(1)/$(1).lef: $(B0_DIR)/$(1)/$(1).slow.lib

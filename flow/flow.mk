@@ -114,6 +114,7 @@ $(foreach level,$(PARTITIONS) siit,$(eval $(call layout_rules,$(level))))
 # port from its own cells, and a driver in the view would count in every arc.
 define view_rules
 build/$(1)/views.sdc: $$(call stamped,$$(LAYOUT_SDC_$(1)))
+	@mkdir -p $$(@D)
 	sed '/^set_driving_cell/d' $$(LAYOUT_SDC_$(1)) > $$@
 
 build/$(1)/$(1).lef: build/$(1)/$(1).slow.lib
