@@ -143,10 +143,15 @@ signoff/siit.power.toml: build/siit/final.def $(call stamped,scripts/bump_source
 
 own-checks: $(addprefix check-targets-,$(LEVELS)) check-totals flat-timing scan-shift xcheck
 
-signoff: signoff-siit_lane signoff-siit_map signoff-siit
+# With make -j the layouts and views build side by side, and then one sign-off runs at a time
+# (.WAIT), since a whole run of the command takes most of the machine's memory.
+layouts: build/siit_lane/final.gds views-siit_lane build/siit_map/final.gds views-siit_map \
+	build/siit/final.gds signoff/siit.power.toml
+
+signoff: layouts .WAIT signoff-siit_lane .WAIT signoff-siit_map .WAIT signoff-siit
 	$(MAKE) -k own-checks
 
-.PHONY: signoff own-checks $(addprefix signoff-,$(LEVELS))
+.PHONY: signoff layouts own-checks $(addprefix signoff-,$(LEVELS))
 
 # REVISION B0
 # B0's RTL is A0's frozen RTL with the patches in rtl/b0 applied, written to build/b0/rtl. A0's
