@@ -77,6 +77,10 @@ build/$(1)/synth.v: $$(call stamped,$$(RTL_$(1)) $$(wildcard designs/$(1).json) 
 build/$(1)/synth.v.sha: build/$(1)/synth.v
 	@sha256sum $$< | cmp -s - $$@ 2>/dev/null || sha256sum $$< > $$@
 
+# The register record that synthesis writes beside its netlist (B0's stage reads it)
+build/$(1)/synth_registers.tsv: build/$(1)/synth.v
+	@:
+
 synth-$(1): build/$(1)/synth.v
 
 equiv-$(1): $$(LAST_NETLIST_$(1)) build/$(1)/synth.v
@@ -148,8 +152,11 @@ own-checks: $(addprefix check-targets-,$(LEVELS)) check-totals flat-timing scan-
 layouts: build/siit_lane/final.gds views-siit_lane build/siit_map/final.gds views-siit_map \
 	build/siit/final.gds signoff/siit.power.toml
 
-signoff: layouts .WAIT signoff-siit_lane .WAIT signoff-siit_map .WAIT signoff-siit
-	$(MAKE) -k own-checks
+# make signoff rebuilds and signs off both revisions: A0, then B0, whose metal-only stage starts
+# from A0's routed partitions and builds beside A0's sign-off runs.
+signoff: layouts layouts-b0 .WAIT signoff-siit_lane .WAIT signoff-siit_map .WAIT signoff-siit \
+	.WAIT signoff-b0-siit_lane .WAIT signoff-b0-siit_map .WAIT signoff-b0-siit
+	$(MAKE) -k own-checks own-checks-b0
 
 .PHONY: signoff layouts own-checks $(addprefix signoff-,$(LEVELS))
 
@@ -174,3 +181,25 @@ b0-rtl: build/b0/rtl.done
 include flow/b0.mk
 include scripts/b0_checks.mk
 include tb/b0.mk
+
+# B0 SIGN-OFF
+# Each B0 configuration is generated from its A0 configuration (same limits, modes and budgets,
+# B0's files and a [frozen] comparison with A0's final layout); scripts/b0_toml.py says how.
+signoff/%_b0.toml: signoff/%.toml $(call stamped,scripts/b0_toml.py)
+	python3 scripts/b0_toml.py $< --out $@
+
+layouts-b0: eco build/b0/siit_lane/synth.v build/b0/siit_map/synth.v build/b0/siit/synth.v
+
+signoff-b0-siit_lane: layouts-b0 signoff/siit_lane_b0.toml
+	signoff run signoff/siit_lane_b0.toml $(SIGNOFF_FLAGS)
+
+signoff-b0-siit_map: layouts-b0 signoff/siit_map_b0.toml
+	signoff run signoff/siit_map_b0.toml $(SIGNOFF_FLAGS)
+
+signoff-b0-siit: layouts-b0 signoff/siit_b0.toml signoff/siit.power.toml signoff-b0-siit_lane signoff-b0-siit_map
+	signoff run signoff/siit_b0.toml $(SIGNOFF_FLAGS)
+
+# The stepping's own checks: GDS comparison below M1 and inside cells, and the spare reports
+own-checks-b0: $(GDS_COMPARES) $(SPARE_REPORTS) $(SPARE_REPORTS_B0)
+
+.PHONY: layouts-b0 own-checks-b0 $(addprefix signoff-b0-,$(LEVELS))
