@@ -203,3 +203,6 @@ signoff-b0-siit: layouts-b0 signoff/siit_b0.toml signoff/siit.power.toml signoff
 own-checks-b0: $(GDS_COMPARES) $(SPARE_REPORTS) $(SPARE_REPORTS_B0)
 
 .PHONY: layouts-b0 own-checks-b0 $(addprefix signoff-b0-,$(LEVELS))
+
+# Hand-off views of both revisions
+include flow/handoff.mk

@@ -84,6 +84,24 @@ $(B0_DIR)/siit/final.gds: build/siit/final.def $(call b0_blocks,$(BLOCK_GDS)) \
 		--lef $(call b0_blocks,$(call cell_lefs,siit)) --gds $(call b0_blocks,$(call cell_gds,siit)) --allow-empty 'fake.*' \
 		--blocks $(PARTITIONS) --out $@ > $(B0_DIR)/siit/gds.log 2>&1 || { tail -20 $(B0_DIR)/siit/gds.log; exit 1; }
 
+# The top's views, read with the B0 partitions' views
+$(B0_DIR)/siit/views.sdc: $(call stamped,$(LAYOUT_SDC_siit))
+	@mkdir -p $(@D)
+	sed '/^set_driving_cell/d' $(LAYOUT_SDC_siit) > $@
+
+$(B0_DIR)/siit/siit.lef: $(B0_DIR)/siit/siit.slow.lib
+	@:
+
+$(B0_DIR)/siit/siit.%.lib: $(B0_TOP_FILES) $(B0_DIR)/siit/views.sdc $(call stamped,flow/common/abstract.tcl) \
+		$(foreach block,$(PARTITIONS),$(B0_DIR)/$(block)/$(block).lef $(B0_DIR)/$(block)/$(block).%.lib)
+	$(call layout_env,siit) BUILD_ROOT=$(B0_DIR) BUILD_DIR=$(B0_DIR)/siit SDC_FILE=$(B0_DIR)/siit/views.sdc VIEW_CORNER=$* CORNERS=$* \
+		$(layout_pin) $(PNR) -threads $(LAYOUT_THREADS) -no_splash -exit flow/common/abstract.tcl \
+		> $(B0_DIR)/siit/abstract_$*.log 2>&1 || { tail -30 $(B0_DIR)/siit/abstract_$*.log; exit 1; }
+
+views-b0-siit: $(foreach corner,$(VIEW_CORNERS),$(B0_DIR)/siit/siit.$(corner).lib) $(B0_DIR)/siit/siit.lef
+
+.PHONY: views-b0-siit
+
 eco-siit: $(B0_TOP_FILES) $(B0_DIR)/siit/final.gds
 
 eco: $(foreach level,$(PARTITIONS) siit,eco-$(level)) $(foreach block,$(PARTITIONS),views-b0-$(block))

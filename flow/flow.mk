@@ -130,6 +130,9 @@ views-$(1): $$(foreach corner,$$(VIEW_CORNERS),build/$(1)/$(1).$$(corner).lib) b
 endef
 $(foreach block,$(PARTITIONS),$(eval $(call view_rules,$(block))))
 
+# The top's own views, for the chip that places the block
+$(eval $(call view_rules,siit))
+
 # FLOORPLAN CHECK ON A FAULTY LAYOUT
 # A lane layout with one macro turned R90, one ingress pin moved to the north edge and the cut
 # register moved away from the spares; the target passes only when the check rejects all three.

@@ -59,7 +59,9 @@ proc split_supply_pins {lef_file layer segment} {
 set corner $::env(VIEW_CORNER)
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(BUILD_DIR)/$design.lef
-  split_supply_pins $::env(BUILD_DIR)/$design.lef $supply_pin_layer $supply_pin_segment
+  if {$level_kind eq "partition"} {
+    split_supply_pins $::env(BUILD_DIR)/$design.lef $supply_pin_layer $supply_pin_segment
+  }
 }
 
 # TIMING VIEW

@@ -1,0 +1,57 @@
+# HAND-OFF VIEWS
+# make handoff writes one folder for each revision and level, build/handoff/REVISION/LEVEL:
+# GDS, LEF abstract, Liberty at each corner, routed netlist, SPEF at each corner, SDC of each
+# mode and the spare-cell report. The SPEF files are those of the level's sign-off run (slow
+# with maximum RC, fast with minimum RC, typical), so make signoff comes first.
+HANDOFF_DIR  = build/handoff
+REVISIONS    = A0 B0
+HANDOFF_MODES = func shift
+
+revision_build   = $(if $(filter B0,$(1)),build/b0,build)
+revision_signoff = build/signoff/$(2)$(if $(filter B0,$(1)),_b0)
+
+define handoff_rules
+$(HANDOFF_DIR)/$(1)/$(2)/$(2).%.sdc: $(call revision_build,$(1))/$(2)/final.odb constraints/$(2).%.sdc \
+		$$(call stamped,flow/common/handoff_sdc.tcl $$(FLOW_COMMON))
+	@mkdir -p $$(@D)
+	$$(call layout_env,$(2)) BUILD_ROOT=$(call revision_build,$(1)) BUILD_DIR=$(call revision_build,$(1))/$(2) \
+		HANDOFF_MODE_SDC=constraints/$(2).$$*.sdc HANDOFF_SDC=$$@ \
+		$$(PNR) -threads $$(LAYOUT_THREADS) -no_splash -exit flow/common/handoff_sdc.tcl \
+		> $(HANDOFF_DIR)/$(1)/$(2)/sdc_$$*.log 2>&1 || { tail -20 $(HANDOFF_DIR)/$(1)/$(2)/sdc_$$*.log; rm -f $$@; exit 1; }
+
+$(HANDOFF_DIR)/$(1)/$(2)/$(2).spares.txt: $(call revision_build,$(1))/$(2)/final.odb $$(call stamped,scripts/spare_report.tcl)
+	@mkdir -p $$(@D)
+	$$(call spare_report,$(2),$(call revision_build,$(1))/$(2)/final.odb,$$@) \
+		> $(HANDOFF_DIR)/$(1)/$(2)/spares.log 2>&1 || { tail -20 $(HANDOFF_DIR)/$(1)/$(2)/spares.log; rm -f $$@; exit 1; }
+
+# The views of the routed layout and the sign-off run's parasitics, copied under the level's name
+$(HANDOFF_DIR)/$(1)/$(2)/views.done: $(call revision_build,$(1))/$(2)/final.gds \
+		$(call revision_build,$(1))/$(2)/$(2).lef \
+		$(foreach corner,$(VIEW_CORNERS),$(call revision_build,$(1))/$(2)/$(2).$(corner).lib) \
+		$(call revision_build,$(1))/$(2)/final.v
+	@mkdir -p $$(@D)
+	@for corner in $(VIEW_CORNERS); do \
+		test -s $(call revision_signoff,$(1),$(2))/parasitics/$$$$corner.spef || \
+			{ echo "handoff: no sign-off parasitics $(call revision_signoff,$(1),$(2))/parasitics/$$$$corner.spef (run make signoff)"; exit 1; }; \
+	done
+	cp -L $(call revision_build,$(1))/$(2)/final.gds $$(@D)/$(2).gds
+	cp -L $(call revision_build,$(1))/$(2)/$(2).lef $$(@D)/$(2).lef
+	cp -L $(call revision_build,$(1))/$(2)/final.v $$(@D)/$(2).v
+	for corner in $(VIEW_CORNERS); do \
+		cp -L $(call revision_build,$(1))/$(2)/$(2).$$$$corner.lib $$(@D)/$(2).$$$$corner.lib && \
+		cp -L $(call revision_signoff,$(1),$(2))/parasitics/$$$$corner.spef $$(@D)/$(2).$$$$corner.spef || exit 1; \
+	done
+	@touch $$@
+
+handoff-$(1)-$(2): $(HANDOFF_DIR)/$(1)/$(2)/views.done $(HANDOFF_DIR)/$(1)/$(2)/$(2).spares.txt \
+	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(1)/$(2)/$(2).$(mode).sdc)
+
+.PHONY: handoff-$(1)-$(2)
+endef
+$(foreach revision,$(REVISIONS),$(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(revision),$(level)))))
+
+# The top's GDS of each revision holds its partitions' GDS of the same revision
+handoff: $(foreach revision,$(REVISIONS),$(foreach level,$(LEVELS),handoff-$(revision)-$(level)))
+	@cd $(HANDOFF_DIR) && find . -type f ! -name '*.log' ! -name '*.done' | sort | xargs ls -l | awk '{ printf "%12d  %s\n", $$5, $$9 }'
+
+.PHONY: handoff
