@@ -2,25 +2,83 @@ Exshaw-SIIT integration notes
 =============================
 
 These notes are for the chip team that places two Exshaw-SIIT blocks, one per
-switch pipe. Ports and registers are given in the interface specification.
+switch pipe. They hold for both revisions. A0 is the first revision, and B0 is
+a metal-only respin of the two partitions, which the chip can swap in without
+moving anything (see Revisions A0 and B0 below). Ports and registers are given
+in the interface specification, and the translation in the specification,
+section Translation.
 
 Placement in the chip
 ---------------------
 
 The block is a rectangle 364.176 um wide and 455.76 um tall, 1.2515 tall to 1
-wide, fixed at RTL freeze. Ingress ports are on the west edge, egress
-ports and exception flags on the east edge, and APB, clocks, resets and scan on
-the north edge. Each lane's 512-bit buses sit at the height of that lane, so
-the switch's port logic should face them on the same rows. The block routes
-signals on M2 to M7. M8 and M9 carry power only and are fed at the bumps above
+wide, fixed at RTL freeze. From north to south it holds a strip for the top's
+own logic, lanes 0 and 1, the map, and lanes 2 and 3 (the specification,
+section Floorplan). Each lane's 512-bit buses sit at the height of that lane,
+and the switch's port logic should face them on the same rows.
+
+=====  ================================================  =====  ==========================================
+edge   ports                                             layer  position
+=====  ================================================  =====  ==========================================
+west   ``in<n>_*`` (ingress, with ``in<n>_tready``)      M4     at the height of lane n
+east   ``out<n>_*`` (egress, exception flags,            M4     at the height of lane n
+       ``out<n>_tready``)
+north  APB, ``apb_pclk``, ``apb_presetn``                M5     west half
+north  ``scan_en``, ``scan_in``, ``core_clk``,           M5     middle, above the partitions' scan pins
+       ``core_rst_n``, ``scan_out``
+=====  ================================================  =====  ==========================================
+
+Measured from the south edge, lane 0 spans 356.40 to 436.32 um, lane 1 270.00
+to 349.92 um, lane 2 89.64 to 169.56 um and lane 3 3.24 to 83.16 um. The block
+routes signals on M2 to M7. M8 and M9 carry its supply mesh only and no
+signal.
+
+Pins and budgets
+----------------
+
+The port list, widths and functions are in the interface specification,
+section Top-level ports. The budgets below are the external delays that the
+block was closed against, and the chip must meet them on its side.
+
+===================================  ====  ========  ===============  ====  ============
+ports                                dir   clock     max in ``func``  min   ``shift``
+===================================  ====  ========  ===============  ====  ============
+``in<n>_*`` but ``in<n>_tready``     in    core_clk  400 ps (45%)     0     5 ns
+``in<n>_tready``                     out   core_clk  355 ps (40%)     0     5 ns
+``out<n>_*`` but ``out<n>_tready``   out   core_clk  355 ps (40%)     0     5 ns
+``out<n>_tready``                    in    core_clk  400 ps (45%)     0     5 ns
+APB inputs                           in    apb_pclk  5 ns (50%)       0     5 ns
+APB outputs                          out   apb_pclk  5 ns (50%)       0     5 ns
+``scan_en``                          in    core_clk  400 ps (45%)     0     held at 1
+``scan_in`` but bit 7                in    core_clk  400 ps (45%)     0     5 ns
+``scan_out`` but bit 7               out   core_clk  355 ps (40%)     0     5 ns
+``scan_in[7]``, ``scan_out[7]``      both  apb_pclk  5 ns (50%)       0     5 ns
+``core_rst_n``, ``apb_presetn``      in    both      asynchronous     none  asynchronous
+===================================  ====  ========  ===============  ====  ============
+
+Shares are of the clock period in ``func`` (888.9 ps for ``core_clk``, 10 ns
+for ``apb_pclk``). In ``shift`` both clocks run at 10 ns. In ``func``
+``scan_en`` must be 0.
+
+Every budget counts from the mean arrival of the clock at the block's
+registers, not from its clock pin. The chip should therefore clock the
+registers that face the block at the block's own insertion delay (which the
+timing views carry), and it then has the whole budget for its logic and wire.
+The minimum delays are 0, and hold across the boundary is closed on the
+chip's side with the block's timing views.
+
+The budgets were met with a BUFx2_ASAP7_75t_R driving every input and 5 fF on
+every output. The resets have no budget. Each enters a synchronizer in both
+clock domains, and the path to its first stage is bounded to 800 ps inside
 the block.
 
 Clocks and resets
 -----------------
 
-- ``core_clk`` runs at 1.125 GHz and ``apb_pclk`` at 100 MHz, asynchronous to each other. Both must run while their reset is asserted, because each reset is synchronized by flops.
+- ``core_clk`` runs at 1.125 GHz and ``apb_pclk`` at 100 MHz, asynchronous to each other. Every crossing between them is inside the block. Both clocks must run while their reset is asserted, because each reset is synchronized by flops and no flop has a reset pin.
 - ``core_rst_n`` and ``apb_presetn`` are active low and may be asserted and released at any time, in either order. Each must stay low for at least 40 ns (4 ``apb_pclk`` periods).
-- After a core reset the block empties its address map, which takes 256 core cycles. ``in<n>_tready`` stays low meanwhile, and ``STATUS`` bit 0 shows when the table is ready.
+- ``in<n>_tready`` falls within five ``core_clk`` edges of the fall of ``core_rst_n``.
+- After a core reset the block empties its address map, which takes 256 core cycles. ``in<n>_tready`` stays low meanwhile, and ``STATUS`` bit 0 shows when the table is ready. ``ID`` stays readable during a core reset, and any other access ends with ``apb_pslverr``.
 
 Bring-up
 --------
@@ -36,22 +94,130 @@ and a code on their first beat, and length and keep faults are flagged on their
 last beat. The host must handle or drop them. The codes are listed in the
 specification, section Exception codes.
 
+Supply and IR drop
+------------------
+
+The block has one supply pair, ``VDD`` and ``VSS``. The top carries them on an
+M8 and M9 mesh with 1.7 um of each rail in every 5.4 um (M8 east to west, M9
+north to south), over M7 straps that drop onto the partitions' M6 straps. In
+the routed layout the supply pins are the ends of the M8 rails at the west and
+east edges. The chip feeds the mesh from its bumps straight above the block
+onto M9, as in the model below.
+
+At sign-off the top is fed at modelled bumps, which the sign-off reads as
+feed points generated from the top's routed layout. The model is:
+
+=====================  ===================================================
+item                   model
+=====================  ===================================================
+pad                    16 um, on M9
+pitch                  50 um for each rail, the two rails in a checkerboard
+``VDD`` bumps          at (25 + 50i, 25 + 50j) um, 63 within the outline
+``VSS`` bumps          at (50 + 50i, 50 + 50j) um, 56 within the outline
+feed                   each bump feeds its rail's M9 straps under the pad,
+                       at the pad's centre row and 16/3 um above and below
+=====================  ===================================================
+
+Coordinates count from the block's south-west corner. The top's share of the
+drop holds only for bumps at least this dense on each rail. A sparser bump plan
+over the block must be checked again.
+
+The static IR drop limit is 2.5% for each rail in all, of which the top takes
+2.0% and each partition 0.5% (the specification, section Power). The
+partitions meet their 0.5% in their own sign-off (run r20). The last recorded
+figures of the top are those of run r17, on the layouts of run r16:
+
+=====  ==========  ==================  =====
+rail   top limit   measured, run r17   drop
+=====  ==========  ==================  =====
+VDD    2.0%        0.526%              3.68 mV
+VSS    2.0%        0.482%              3.37 mV
+=====  ==========  ==================  =====
+
+The same run gives 389 mW for the whole block, partitions included, on the
+workload at TT. The top's layouts have been rebuilt since (runs r18 and r20),
+and their sign-off had not reported when these notes were written.
+
+Hand-off views
+--------------
+
+``make handoff`` writes one folder for each revision and level,
+``build/handoff/A0/LEVEL/`` and ``build/handoff/B0/LEVEL/``, for LEVEL
+``siit``, ``siit_lane`` and ``siit_map``. The chip places the ``siit`` views,
+and the partitions' folders complete the top's netlist and parasitics for a
+flat timing run.
+
+===========================  ===================================================================
+file                         content
+===========================  ===================================================================
+``LEVEL.gds``                layout
+``LEVEL.lef``                LEF abstract
+``LEVEL.CORNER.lib``         timing view, written in a session of its own corner from the
+                             constraints without their driving cells
+``LEVEL.v``                  routed netlist
+``LEVEL.CORNER.spef``        the sign-off run's extraction at the corner
+``LEVEL.MODE.sdc``           the constraints of the mode as read on the routed layout, with the
+                             mean-arrival reference resolved
+``LEVEL.spares.txt``         spare cells used (instance, kind and the net each now drives) and
+                             left (count by kind and share of cell area)
+===========================  ===================================================================
+
+CORNER is ``slow``, ``typical`` or ``fast``, and MODE is ``func`` or
+``shift``.
+
+=======  =================  ==========  ================
+corner   cells              extraction  used for
+=======  =================  ==========  ================
+slow     SS, 0.63 V, 100 C  max RC      setup
+typical  TT, 0.7 V, 25 C    typical     power and IR
+fast     FF, 0.77 V, 0 C    min RC      hold
+=======  =================  ==========  ================
+
+The SRAM macros have a typical view only. Paths through them are therefore
+estimates at the slow and fast corners, and they are derated by 10% instead of
+5%. The chip takes a revision's folder once that revision has passed sign-off
+at every level, which the project overview, section Status, records.
+
 Test
 ----
 
 Scan uses ``scan_en`` and 80 chains (``scan_in[79:0]``, ``scan_out[79:0]``),
 at most 1,000 flops each, shifted at 100 MHz on ``core_clk`` and
 ``apb_pclk``. ``scan_en`` is also the test enable of every clock gate, so all
-clocks run during shift. Chain 7 holds the ``apb_pclk`` domain. The SDFH scan
-flops of ASAP7 have an inverting output, so every chain inverts at each stage.
+clocks run during shift. Bits 7 to 0 are the top's own chains, and chain 7
+holds the ``apb_pclk`` domain. The other bits belong to the partitions, as
+given in the interface specification, section Top-level ports. A chain holds
+one clock domain and needs no lockup latch. The SDFH scan flops of ASAP7 have
+an inverting output, and every chain inverts at each stage.
 
-Hand-off views
---------------
+Revisions A0 and B0
+-------------------
 
-The hand-off views of each level are the GDS, the LEF abstract, a Liberty
-view for each corner, the netlist, the SPEF and the SDC of each mode. The
-layout flow routes every level and writes its GDS, routed netlist and SPEF,
-and the constraints hold the SDC of modes ``func`` and ``shift``. For each
-partition it also writes the LEF abstract and Liberty views at the slow,
-typical and fast corners from the routed database. The block's own LEF
-abstract and Liberty views, which the chip needs, are not built yet.
+B0 changes two pieces of logic from the requirements, by rewiring spare cells
+on metal only. It adds, removes, moves and resizes no instance and changes no
+clock net. Pins, outline, placement, base layers and clock tree are those of
+A0, and the LEF abstracts and the top's floorplan are the same. The chip can
+swap the GDS, netlist, parasitics and timing views of B0 for those of A0
+without moving anything. The top itself is unchanged and uses no spare. Its
+B0 GDS holds the B0 partitions.
+
+========  ==========================================================  =======================
+revision  cut                                                         fragment header flag
+========  ==========================================================  =======================
+A0        DF clear and ``TL + 28 > MTU``                              DF clear or ``frag_in``
+B0        DF clear and (``frag_in ? TL + 28 > MTU : TL + 20 > MTU``)  ``frag_in`` or cut
+========  ==========================================================  =======================
+
+- Fragment header (lane, RFC 8021). In B0 a fragment header is added only to a datagram that is already a fragment or is cut, no longer to every DF-clear datagram. A DF-clear datagram that is not a fragment and is not cut leaves with a 40-byte header and the protocol as next header, 8 bytes shorter than in A0. Such a datagram is cut in B0 only once ``TL + 20 > MTU``. One with ``TL`` from MTU - 27 to MTU - 20 is therefore cut in A0 and sent whole in B0, and ``CUT`` and ``OUT_PKTS`` count it accordingly. DF-set datagrams, fragments and the lane's check for exception 8 are the same in both revisions.
+- Path MTU floor (map, beside each bank). In B0 a map hit whose path MTU is under 1,280 is used as 1,280 for the cut and for exception 8. ``TBL_MTU`` still reads back the stored value, and a miss uses ``MTU``, which is never below 1,280 in either revision. Every path MTU in B0 is therefore at least 1,280, so exception 9 cannot occur.
+
+No register or port tells the revisions apart. ``ID`` reads 0x53494954 in
+both, and B0 changes no register. The chip must record which revision it
+placed. In traffic, a DF-clear datagram that is not a fragment and fits its
+path MTU leaves A0 with a fragment header (next header 44) and B0 without one.
+
+B0 must leave at least 3% of the cell area in unused spares at every level.
+In the A0 layouts of run r20 the unused spares hold 3.99% of the lane's cell
+area, 3.86% of the map's and 3.89% of the top's. The spares that each
+revision uses, and the share left, are given in ``LEVEL.spares.txt`` of its
+hand-off folder.
