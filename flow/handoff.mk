@@ -7,6 +7,9 @@ HANDOFF_DIR  = build/handoff
 REVISIONS    = A0 B0
 HANDOFF_MODES = func shift
 
+# The sign-off run names its corners by the cells' process corner
+SIGNOFF_CORNER_TAGS = SS TT FF
+
 revision_build   = $(if $(filter B0,$(1)),build/b0,build)
 revision_signoff = build/signoff/$(2)$(if $(filter B0,$(1)),_b0)
 
@@ -30,16 +33,17 @@ $(HANDOFF_DIR)/$(1)/$(2)/views.done: $(call revision_build,$(1))/$(2)/final.gds 
 		$(foreach corner,$(VIEW_CORNERS),$(call revision_build,$(1))/$(2)/$(2).$(corner).lib) \
 		$(call revision_build,$(1))/$(2)/final.v
 	@mkdir -p $$(@D)
-	@for corner in $(VIEW_CORNERS); do \
-		test -s $(call revision_signoff,$(1),$(2))/parasitics/$$$$corner.spef || \
-			{ echo "handoff: no sign-off parasitics $(call revision_signoff,$(1),$(2))/parasitics/$$$$corner.spef (run make signoff)"; exit 1; }; \
+	@for tag in $(SIGNOFF_CORNER_TAGS); do \
+		test -s $(call revision_signoff,$(1),$(2))/parasitics/$$$$tag.spef || \
+			{ echo "handoff: no sign-off parasitics $(call revision_signoff,$(1),$(2))/parasitics/$$$$tag.spef (run make signoff)"; exit 1; }; \
 	done
 	cp -L $(call revision_build,$(1))/$(2)/final.gds $$(@D)/$(2).gds
 	cp -L $(call revision_build,$(1))/$(2)/$(2).lef $$(@D)/$(2).lef
 	cp -L $(call revision_build,$(1))/$(2)/final.v $$(@D)/$(2).v
-	for corner in $(VIEW_CORNERS); do \
+	for pair in $(join $(addsuffix :,$(VIEW_CORNERS)),$(SIGNOFF_CORNER_TAGS)); do \
+		corner=$$$${pair%%:*}; tag=$$$${pair##*:}; \
 		cp -L $(call revision_build,$(1))/$(2)/$(2).$$$$corner.lib $$(@D)/$(2).$$$$corner.lib && \
-		cp -L $(call revision_signoff,$(1),$(2))/parasitics/$$$$corner.spef $$(@D)/$(2).$$$$corner.spef || exit 1; \
+		cp -L $(call revision_signoff,$(1),$(2))/parasitics/$$$$tag.spef $$(@D)/$(2).$$$$corner.spef || exit 1; \
 	done
 	@touch $$@
 
