@@ -165,13 +165,16 @@ file                         content
 CORNER is ``slow``, ``typical`` or ``fast``, and MODE is ``func`` or
 ``shift``.
 
-=======  =================  ==========  ================
-corner   cells              extraction  used for
-=======  =================  ==========  ================
-slow     SS, 0.63 V, 100 C  max RC      setup
-typical  TT, 0.7 V, 25 C    typical     power and IR
-fast     FF, 0.77 V, 0 C    min RC      hold
-=======  =================  ==========  ================
+=======  =================  ================
+corner   cells              used for
+=======  =================  ================
+slow     SS, 0.63 V, 100 C  setup
+typical  TT, 0.7 V, 25 C    power and IR
+fast     FF, 0.77 V, 0 C    hold
+=======  =================  ================
+
+ASAP7 has one set of RC rules, so the three SPEF files carry the same
+parasitics and differ only in their corner's name.
 
 The SRAM macros have a typical view only. Paths through them are therefore
 estimates at the slow and fast corners, and they are derated by 10% instead of

@@ -1,8 +1,9 @@
 # HAND-OFF VIEWS
 # make handoff writes one folder for each revision and level, build/handoff/REVISION/LEVEL:
 # GDS, LEF abstract, Liberty at each corner, routed netlist, SPEF at each corner, SDC of each
-# mode and the spare-cell report. The SPEF files are those of the level's sign-off run (slow
-# with maximum RC, fast with minimum RC, typical), so make signoff comes first.
+# mode and the spare-cell report. The SPEF files are those of the level's sign-off run, one for
+# each corner (the kit has one set of RC rules, so they hold the same parasitics), so make
+# signoff comes first.
 HANDOFF_DIR  = build/handoff
 REVISIONS    = A0 B0
 HANDOFF_MODES = func shift
