@@ -182,3 +182,11 @@ b0-checks-fault: gds-compare-fault spare-report-fault b0-margins-fault
 
 .PHONY: $(GDS_COMPARES) $(SPARE_REPORTS) $(SPARE_REPORTS_B0) $(B0_MARGINS) gds-compare-fault spare-report-fault \
 	b0-margins-fault b0-checks-fault
+
+# FLAT TIMING OF B0
+# The same run as A0's on the B0 netlists and parasitics; the top's own are A0's
+flat-timing-b0:
+	$(MAKE) flat-timing FLAT_ROOT=build/flat_b0 \
+		$(foreach level,$(FLAT_LEVELS),FLAT_NETLIST_$(level)=$(B0_BUILD)/$(level)/final.v FLAT_SPEF_$(level)=$(B0_BUILD)/$(level)/final.spef)
+
+.PHONY: flat-timing-b0
