@@ -200,7 +200,7 @@ signoff-b0-siit: layouts-b0 signoff/siit_b0.toml signoff/siit.power.toml signoff
 	signoff run signoff/siit_b0.toml $(SIGNOFF_FLAGS)
 
 # The stepping's own checks: GDS comparison below M1 and inside cells, and the spare reports
-own-checks-b0: $(GDS_COMPARES) $(SPARE_REPORTS) $(SPARE_REPORTS_B0) flat-timing-b0
+own-checks-b0: $(GDS_COMPARES) $(SPARE_REPORTS) $(SPARE_REPORTS_B0) flat-timing-b0 top-unchanged-b0
 
 .PHONY: layouts-b0 own-checks-b0 $(addprefix signoff-b0-,$(LEVELS))
 

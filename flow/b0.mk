@@ -69,13 +69,15 @@ $(foreach block,$(PARTITIONS),$(eval $(call b0_partition_rules,$(block))))
 
 # TOP
 # A0's top layout with the B0 partitions' LEF and GDS; its database, DEF, netlist and parasitics
-# are A0's, linked
+# are copies of A0's. They are not links, because sign-off's frozen check compares the B0 layout
+# with A0's and refuses a start that is the final layout itself.
 B0_TOP_FILES = $(foreach kind,odb def v spef,$(B0_DIR)/siit/final.$(kind))
 b0_blocks = $(patsubst build/%,$(B0_DIR)/%,$(1))
 
-$(B0_TOP_FILES): $(B0_DIR)/siit/final.%: build/siit/final.%
+$(B0_TOP_FILES): $(B0_DIR)/siit/final.%: build/siit/final.% $(call stamped,flow/b0.mk)
 	@mkdir -p $(@D)
-	ln -sfn ../../siit/final.$* $@
+	rm -f $@
+	cp $< $@
 
 $(B0_DIR)/siit/final.gds: build/siit/final.def $(call b0_blocks,$(BLOCK_GDS)) \
 		$(foreach block,$(PARTITIONS),$(B0_DIR)/$(block)/$(block).lef) $(call stamped,flow/common/gds.py)

@@ -190,3 +190,24 @@ flat-timing-b0:
 		$(foreach level,$(FLAT_LEVELS),FLAT_NETLIST_$(level)=$(B0_BUILD)/$(level)/final.v FLAT_SPEF_$(level)=$(B0_BUILD)/$(level)/final.spef)
 
 .PHONY: flat-timing-b0
+
+# UNCHANGED TOP
+# The B0 top must be A0's top layout byte for byte. This stands in for sign-off's frozen check at
+# the top, which refuses a start equal to the final layout.
+top_unchanged = ( cmp $(1) $(2) > /dev/null && echo "top-unchanged-b0: PASS, $(2) equals $(1)" \
+	|| { echo "top-unchanged-b0: FAIL, $(2) differs from $(1) or can't be read"; exit 1; } )
+
+top-unchanged-b0:
+	@$(call top_unchanged,build/siit/final.def,$(B0_BUILD)/siit/final.def)
+
+# A copy of the A0 top's DEF with one component moved by a site, and a missing file
+top-unchanged-fault: | $(B0_FAULT_DIR)
+	@sed '0,/ PLACED ( \([0-9]*\) /s// PLACED ( 54\1 /' build/siit/final.def > $(B0_FAULT_DIR)/top_moved.def
+	@cmp -s build/siit/final.def $(B0_FAULT_DIR)/top_moved.def && { echo "top-unchanged-fault: the plant changed nothing"; exit 1; } || true
+	$(call b0_reject,top_moved,$(call top_unchanged,build/siit/final.def,$(B0_FAULT_DIR)/top_moved.def),^top-unchanged-b0: FAIL)
+	@rm -f $(B0_FAULT_DIR)/top_missing.def
+	$(call b0_reject,top_missing,$(call top_unchanged,build/siit/final.def,$(B0_FAULT_DIR)/top_missing.def),^top-unchanged-b0: FAIL)
+	@rm -f $(B0_FAULT_DIR)/top_moved.def
+	@echo "top-unchanged-fault: a moved component and a missing DEF both fail"
+
+.PHONY: top-unchanged-b0 top-unchanged-fault

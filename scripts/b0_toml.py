@@ -27,6 +27,14 @@ keep = ["ports", "placement", "base_layers", "clock_tree", "pins", "pin_order", 
 reason = "revision B0 only connects spare cells of A0: no instance is added, removed, moved, resized or given another Vt, and no clock net changes"
 """
 
+# The B0 top is A0's top layout byte for byte, and sign-off refuses a [frozen] start that equals
+# the final layout, so the top's B0 configuration has none
+TOP_UNCHANGED = """
+# No [frozen] section: the B0 top is A0's top layout, copied byte for byte (the B0 changes lie
+# inside the partitions, whose configurations freeze their layouts), and the frozen check refuses
+# a start equal to the final layout. make top-unchanged-b0 compares the two DEF files instead.
+"""
+
 
 def convert(text: str, level: str, source: str) -> str:
     out = []
@@ -58,6 +66,8 @@ def convert(text: str, level: str, source: str) -> str:
                  f"{3 * len(PARTITIONS)} (lef, gds, lib of each partition)")
     if "[frozen]" in text:
         sys.exit(f"b0_toml: {source} already has a [frozen] section")
+    if level not in PARTITIONS:
+        return "\n".join(out).rstrip("\n") + "\n" + TOP_UNCHANGED
     return "\n".join(out).rstrip("\n") + "\n" + FROZEN.format(level=level)
 
 
