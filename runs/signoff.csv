@@ -1,19 +1,34 @@
 name,figure,value
 siit,bench_lane_mpps,374.16
 siit,bench_latency_cycles,15
-siit,cell_area_um2,3536.73
+siit,cell_area_um2,2464.88
 siit,core_area_um2,165977
 siit,die_area_um2,165977
 siit,excepted_endpoints,456
 siit,exceptions,14
-siit,hold_slack_ns,0.008217
+siit,hold_slack_ns,0.001844
 siit,max_delays_ns,0.8
 siit,period_ns,0.8889
-siit,power_mw,389.037
-siit,setup_slack_ns,0.024654
+siit,power_mw,390.443
+siit,setup_slack_ns,0.032677
 siit,synth_cells,8003
 siit,timed_endpoints,24660
-siit,wire_length_um,537071
+siit,wire_length_um,523846
+siit_b0,bench_lane_mpps,374.16
+siit_b0,bench_latency_cycles,15
+siit_b0,cell_area_um2,2464.88
+siit_b0,core_area_um2,165977
+siit_b0,die_area_um2,165977
+siit_b0,excepted_endpoints,456
+siit_b0,exceptions,14
+siit_b0,hold_slack_ns,0.001844
+siit_b0,max_delays_ns,0.8
+siit_b0,period_ns,0.8889
+siit_b0,power_mw,390.38
+siit_b0,setup_slack_ns,0.032677
+siit_b0,synth_cells,8003
+siit_b0,timed_endpoints,24660
+siit_b0,wire_length_um,523846
 siit_lane,bench_lane_mpps,374.16
 siit_lane,bench_latency_cycles,15
 siit_lane,cell_area_um2,8697.55
@@ -28,6 +43,20 @@ siit_lane,setup_slack_ns,0.021276
 siit_lane,synth_cells,37496
 siit_lane,timed_endpoints,49862
 siit_lane,wire_length_um,774989
+siit_lane_b0,bench_lane_mpps,374.16
+siit_lane_b0,bench_latency_cycles,15
+siit_lane_b0,cell_area_um2,8697.55
+siit_lane_b0,core_area_um2,27758
+siit_lane_b0,die_area_um2,28138.2
+siit_lane_b0,excepted_endpoints,0
+siit_lane_b0,exceptions,2
+siit_lane_b0,hold_slack_ns,0.003554
+siit_lane_b0,period_ns,0.8889
+siit_lane_b0,power_mw,80.9719
+siit_lane_b0,setup_slack_ns,0.021268
+siit_lane_b0,synth_cells,37442
+siit_lane_b0,timed_endpoints,49862
+siit_lane_b0,wire_length_um,775089
 siit_map,bench_lane_mpps,374.16
 siit_map,bench_latency_cycles,15
 siit_map,cell_area_um2,4095.3
@@ -42,3 +71,17 @@ siit_map,setup_slack_ns,0.057992
 siit_map,synth_cells,17829
 siit_map,timed_endpoints,28138
 siit_map,wire_length_um,407429
+siit_map_b0,bench_lane_mpps,374.16
+siit_map_b0,bench_latency_cycles,15
+siit_map_b0,cell_area_um2,4095.3
+siit_map_b0,core_area_um2,26326
+siit_map_b0,die_area_um2,30419.7
+siit_map_b0,excepted_endpoints,0
+siit_map_b0,exceptions,2
+siit_map_b0,hold_slack_ns,0.002944
+siit_map_b0,period_ns,0.8889
+siit_map_b0,power_mw,59.9668
+siit_map_b0,setup_slack_ns,0.057243
+siit_map_b0,synth_cells,17824
+siit_map_b0,timed_endpoints,28138
+siit_map_b0,wire_length_um,408487
