@@ -124,19 +124,20 @@ over the block must be checked again.
 
 The static IR drop limit is 2.5% for each rail in all, of which the top takes
 2.0% and each partition 0.5% (the specification, section Power). The
-partitions meet their 0.5% in their own sign-off (run r20). The last recorded
-figures of the top are those of run r17, on the layouts of run r16:
+partitions meet their 0.5% in their own sign-off. The figures of run r21,
+the sign-off of both revisions from a clean checkout, are:
 
-=====  ==========  ==================  =====
-rail   top limit   measured, run r17   drop
-=====  ==========  ==================  =====
-VDD    2.0%        0.526%              3.68 mV
-VSS    2.0%        0.482%              3.37 mV
-=====  ==========  ==================  =====
+=========  =========  ================  ================
+level      limit      VDD               VSS
+=========  =========  ================  ================
+siit       2.0%       0.526%, 3.68 mV   0.489%, 3.43 mV
+siit_lane  0.5%       0.318%, 2.22 mV   0.305%, 2.14 mV
+siit_map   0.5%       0.133%, 0.93 mV   0.134%, 0.94 mV
+=========  =========  ================  ================
 
-The same run gives 389 mW for the whole block, partitions included, on the
-workload at TT. The top's layouts have been rebuilt since (runs r18 and r20),
-and their sign-off had not reported when these notes were written.
+B0 gives the same figures to within 0.002 points. The same run gives
+390.4 mW for the whole block, partitions included, on the workload at TT, in
+both revisions.
 
 Hand-off views
 --------------
@@ -179,7 +180,7 @@ parasitics and differ only in their corner's name.
 The SRAM macros have a typical view only. Paths through them are therefore
 estimates at the slow and fast corners, and they are derated by 10% instead of
 5%. The chip takes a revision's folder once that revision has passed sign-off
-at every level, which the project overview, section Status, records.
+at every level, which the project overview records.
 
 Test
 ----
@@ -220,7 +221,15 @@ placed. In traffic, a DF-clear datagram that is not a fragment and fits its
 path MTU leaves A0 with a fragment header (next header 44) and B0 without one.
 
 B0 must leave at least 3% of the cell area in unused spares at every level.
-In the A0 layouts of run r20 the unused spares hold 3.99% of the lane's cell
-area, 3.86% of the map's and 3.89% of the top's. The spares that each
-revision uses, and the share left, are given in ``LEVEL.spares.txt`` of its
-hand-off folder.
+The spare reports of run r22 give:
+
+=========  ===========  ==================  ==================
+level      B0 uses      left in A0          left in B0
+=========  ===========  ==================  ==================
+siit_lane  9 spares     4.00%               3.99%
+siit_map   72 spares    3.92%               3.75%
+siit       none         3.95%               3.95%
+=========  ===========  ==================  ==================
+
+Each revision's ``LEVEL.spares.txt`` in its hand-off folder lists the spares
+used (instance, kind and the net each now drives) and those left by kind.
