@@ -48,3 +48,17 @@ r20,2026-12-23,fd0460e,siit,route (80 ps more hold on the top's scan outputs),31
 r20,2026-12-23,fd0460e,flat,flat timing,15.0,0,5.5,,,,247957,hold-repair-closure.rst
 r20,2026-12-23,fd0460e,siit_lane,sign-off (PASS),21.3,0,3.6,,0,8698,,hold-repair-closure.rst
 r20,2026-12-23,fd0460e,siit_map,sign-off (PASS),58.0,0,3.1,,0,4095,,hold-repair-closure.rst
+r21,2026-12-23,cfe4129,siit_lane,make signoff from a clean clone (PASS),21.3,0,3.6,,0,8698,50693,release-1.0.rst
+r21,2026-12-23,cfe4129,siit_map,make signoff from a clean clone (PASS),58.0,0,3.1,,0,4095,24501,release-1.0.rst
+r21,2026-12-23,cfe4129,siit,make signoff from a clean clone (PASS),32.7,0,1.8,,0,2465,20684,release-1.0.rst
+r21,2026-12-23,cfe4129,siit_lane_b0,make signoff from a clean clone (PASS),21.3,0,3.6,,0,8698,50693,release-1.0.rst
+r21,2026-12-23,cfe4129,siit_map_b0,make signoff from a clean clone (PASS),57.2,0,2.9,,0,4095,24501,release-1.0.rst
+r21,2026-12-23,cfe4129,siit_b0,make signoff from a clean clone (FAIL: frozen start equals final),32.7,0,1.8,,0,2465,20684,release-1.0.rst
+r22,2026-12-24,3ce8053,flat,flat timing A0,15.0,0,5.5,,,,247957,release-1.0.rst
+r22,2026-12-24,3ce8053,flat_b0,flat timing B0,15.0,0,3.7,,,,247957,release-1.0.rst
+r23,2026-12-24,3ce8053,siit_lane,release run (PASS),21.3,0,3.6,,0,8698,50693,release-1.0.rst
+r23,2026-12-24,3ce8053,siit_map,release run (PASS),58.0,0,3.1,,0,4095,24501,release-1.0.rst
+r23,2026-12-24,3ce8053,siit,release run (PASS),32.7,0,1.8,,0,2465,20684,release-1.0.rst
+r23,2026-12-24,3ce8053,siit_lane_b0,release run (PASS),21.3,0,3.6,,0,8698,50693,release-1.0.rst
+r23,2026-12-24,3ce8053,siit_map_b0,release run (PASS),57.2,0,2.9,,0,4095,24501,release-1.0.rst
+r23,2026-12-24,3ce8053,siit_b0,release run (PASS),32.7,0,1.8,,0,2465,20684,release-1.0.rst
