@@ -1,0 +1,74 @@
+# The 1.25 GHz speed grade: the core clock at 0.8 ns in the functional mode. Everything else is
+# as for the 1.125 GHz revisions; the macro power estimates are scaled by 1.25 / 1.125.
+kind = "block"
+kit = "asap7"
+cells = 24000
+
+[limits]
+ir_drop_pct = 2.0
+
+[routing]
+top_layer = "M7"
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 0.8
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = "apb_pclk"
+modes = ["func", "shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.port]]
+name = "apb_*"
+modes = ["func"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+# The scan ports carry no function with scan_en low; they are timed in the shift mode only
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.355]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[goal]]
+figure = "bench_lane_mpps"
+min = 337.84
+
+[[goal]]
+figure = "bench_latency_cycles"
+max = 16
+
+# The outline of the 1.125 GHz revisions, so that this grade drops into the same place: 364.176 x 455.76 um, 1.25 tall to 1 wide
+[[goal]]
+figure = "die_area_um2"
+min = 165900
+max = 165980
