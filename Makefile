@@ -204,5 +204,8 @@ own-checks-b0: $(GDS_COMPARES) $(SPARE_REPORTS) $(SPARE_REPORTS_B0) flat-timing-
 
 .PHONY: layouts-b0 own-checks-b0 $(addprefix signoff-b0-,$(LEVELS))
 
+# The 1.25 GHz speed grade
+include flow/grade.mk
+
 # Hand-off views of both revisions
 include flow/handoff.mk

@@ -24,114 +24,125 @@ VIEW_CORNERS = slow typical fast
 
 $(foreach level,$(PARTITIONS) siit,$(eval LAYOUT_SDC_$(level) ?= constraints/$(level).func.sdc))
 
-layout_env = LEVEL=$(1) FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) BUILD_ROOT=build BUILD_DIR=build/$(1) \
-	NETLIST=build/$(1)/synth.v SDC_FILE=$(LAYOUT_SDC_$(1)) FLOW_HOOKS=$(FLOW_HOOKS)
+# $(1) is the level (its design's name), $(2) the build folder (build by default, or a speed
+# grade's folder) and $(3) the name of the level's settings under flow/ and its constraints
+# (the level's own by default, or the grade's)
+layout_env = LEVEL=$(or $(3),$(1)) FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) BUILD_ROOT=$(or $(2),build) \
+	BUILD_DIR=$(or $(2),build)/$(1) NETLIST=$(or $(2),build)/$(1)/synth.v SDC_FILE=$(LAYOUT_SDC_$(or $(3),$(1))) \
+	FLOW_HOOKS=$(FLOW_HOOKS)
 layout_pin = $(if $(LAYOUT_CPUS),taskset -c $(LAYOUT_CPUS))
-layout_run = $(call layout_env,$(1)) $(3) $(layout_pin) $(PNR) -threads $(LAYOUT_THREADS) -no_splash -exit flow/common/$(2).tcl \
-	> build/$(1)/$(2).log 2>&1 || { tail -30 build/$(1)/$(2).log; exit 1; }
+# $(1) level, $(2) stage, $(3) further settings, $(4) build folder, $(5) settings name
+layout_run = $(call layout_env,$(1),$(4),$(5)) $(3) $(layout_pin) $(PNR) -threads $(LAYOUT_THREADS) -no_splash \
+	-exit flow/common/$(2).tcl > $(or $(4),build)/$(1)/$(2).log 2>&1 || { tail -30 $(or $(4),build)/$(1)/$(2).log; exit 1; }
 
 # Equivalence runs on the routed netlist
 $(foreach level,$(PARTITIONS) siit,$(eval LAST_NETLIST_$(level) = build/$(level)/final.v))
 
 # The top takes each partition as a block: its LEF abstract, a timing view for each corner and
 # its GDS
-BLOCK_VIEWS = $(foreach block,$(PARTITIONS),build/$(block)/$(block).lef \
-	$(foreach corner,$(VIEW_CORNERS),build/$(block)/$(block).$(corner).lib))
-BLOCK_GDS = $(foreach block,$(PARTITIONS),build/$(block)/final.gds)
+# ($(1): the build folder, build by default)
+block_views = $(foreach block,$(PARTITIONS),$(or $(1),build)/$(block)/$(block).lef \
+	$(foreach corner,$(VIEW_CORNERS),$(or $(1),build)/$(block)/$(block).$(corner).lib))
+block_gds = $(foreach block,$(PARTITIONS),$(or $(1),build)/$(block)/final.gds)
+BLOCK_VIEWS = $(call block_views)
+BLOCK_GDS = $(call block_gds)
 
 cell_lefs = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(foreach master,$(MACROS_$(1)),$(PLATFORM_DIR)/lef/$(master).lef) \
-	$(if $(filter siit,$(1)),$(foreach block,$(PARTITIONS),build/$(block)/$(block).lef))
+	$(if $(filter siit,$(1)),$(foreach block,$(PARTITIONS),$(or $(2),build)/$(block)/$(block).lef))
 cell_gds = $(foreach vt,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
-	$(if $(filter siit,$(1)),$(BLOCK_GDS))
+	$(if $(filter siit,$(1)),$(call block_gds,$(2)))
 
+# $(1) level, $(2) build folder, $(3) settings name, $(4) the targets' suffix: A0 calls it with
+# build, the level and nothing; a speed grade with its folder, its settings and its own suffix
 define layout_rules
-build/$(1)/floorplan.odb: build/$(1)/synth.v.sha $$(call stamped,$$(LAYOUT_SDC_$(1)) flow/$(1)/setup.tcl \
-		flow/$(1)/floorplan.tcl $$(FLOW_COMMON) $$(FLOORPLAN_SCRIPTS)) $$(if $$(filter siit,$(1)),$$(BLOCK_VIEWS))
-	$$(call layout_run,$(1),floorplan)
+$(2)/$(1)/floorplan.odb: $(2)/$(1)/synth.v.sha $$(call stamped,$$(LAYOUT_SDC_$(3)) flow/$(3)/setup.tcl \
+		flow/$(3)/floorplan.tcl $$(FLOW_COMMON) $$(FLOORPLAN_SCRIPTS)) $$(if $$(filter siit,$(1)),$$(call block_views,$(2)))
+	$$(call layout_run,$(1),floorplan,,$(2),$(3))
 
-build/$(1)/global_place.odb: build/$(1)/floorplan.odb $$(call stamped,$$(GLOBAL_PLACE_SCRIPTS) $$(wildcard flow/$(1)/global_place.tcl))
-	$$(call layout_run,$(1),global_place)
+$(2)/$(1)/global_place.odb: $(2)/$(1)/floorplan.odb $$(call stamped,$$(GLOBAL_PLACE_SCRIPTS) $$(wildcard flow/$(3)/global_place.tcl))
+	$$(call layout_run,$(1),global_place,,$(2),$(3))
 
 # Files that a stage writes beside its database. The empty recipe makes make read their dates
 # again once the database is made; without one, a rebuilt final stage left the GDS stale.
-build/$(1)/place.v: build/$(1)/place.odb
+$(2)/$(1)/place.v: $(2)/$(1)/place.odb
 	@:
 
-build/$(1)/place.odb: build/$(1)/global_place.odb $$(call stamped,$$(PLACE_SCRIPTS))
-	$$(call layout_run,$(1),place)
-	@head -9 build/$(1)/place.rpt
+$(2)/$(1)/place.odb: $(2)/$(1)/global_place.odb $$(call stamped,$$(PLACE_SCRIPTS))
+	$$(call layout_run,$(1),place,,$(2),$(3))
+	@head -9 $(2)/$(1)/place.rpt
 
-build/$(1)/%.png: build/$(1)/%.odb $$(call stamped,flow/common/picture.tcl)
-	$$(call layout_env,$(1)) STAGE=$$* QT_QPA_PLATFORM=offscreen $$(OPENROAD) -no_splash -exit flow/common/picture.tcl \
-		> build/$(1)/$$*_picture.log 2>&1 || { tail -20 build/$(1)/$$*_picture.log; exit 1; }
+$(2)/$(1)/%.png: $(2)/$(1)/%.odb $$(call stamped,flow/common/picture.tcl)
+	$$(call layout_env,$(1),$(2),$(3)) STAGE=$$* QT_QPA_PLATFORM=offscreen $$(OPENROAD) -no_splash -exit flow/common/picture.tcl \
+		> $(2)/$(1)/$$*_picture.log 2>&1 || { tail -20 $(2)/$(1)/$$*_picture.log; exit 1; }
 
-build/$(1)/cts.odb: build/$(1)/place.odb $$(call stamped,$$(CTS_SCRIPTS) flow/$(1)/clock.tcl)
-	$$(call layout_run,$(1),cts,CORNERS="$$(ROUTE_CORNERS)")
+$(2)/$(1)/cts.odb: $(2)/$(1)/place.odb $$(call stamped,$$(CTS_SCRIPTS) flow/$(3)/clock.tcl)
+	$$(call layout_run,$(1),cts,CORNERS="$$(ROUTE_CORNERS)",$(2),$(3))
 
-build/$(1)/grt.odb: build/$(1)/cts.odb $$(call stamped,flow/common/grt.tcl)
-	$$(call layout_run,$(1),grt,CORNERS="$$(ROUTE_CORNERS)")
+$(2)/$(1)/grt.odb: $(2)/$(1)/cts.odb $$(call stamped,flow/common/grt.tcl)
+	$$(call layout_run,$(1),grt,CORNERS="$$(ROUTE_CORNERS)",$(2),$(3))
 
-build/$(1)/route.odb: build/$(1)/grt.odb $$(call stamped,flow/common/route.tcl)
-	$$(call layout_run,$(1),route,CORNERS="$$(ROUTE_CORNERS)")
+$(2)/$(1)/route.odb: $(2)/$(1)/grt.odb $$(call stamped,flow/common/route.tcl)
+	$$(call layout_run,$(1),route,CORNERS="$$(ROUTE_CORNERS)",$(2),$(3))
 
-build/$(1)/final.v build/$(1)/final.def build/$(1)/final.spef: build/$(1)/final.odb
+$(2)/$(1)/final.v $(2)/$(1)/final.def $(2)/$(1)/final.spef: $(2)/$(1)/final.odb
 	@:
 
-build/$(1)/final.odb: build/$(1)/route.odb $$(call stamped,flow/common/final.tcl flow/common/report.tcl)
-	$$(call layout_run,$(1),final,CORNERS="$$(ROUTE_CORNERS)")
-	@head -9 build/$(1)/final.rpt
+$(2)/$(1)/final.odb: $(2)/$(1)/route.odb $$(call stamped,flow/common/final.tcl flow/common/report.tcl)
+	$$(call layout_run,$(1),final,CORNERS="$$(ROUTE_CORNERS)",$(2),$(3))
+	@head -9 $(2)/$(1)/final.rpt
 
 # The macros have no layout of their own in the platform, so their cells stay empty
-build/$(1)/final.gds: build/$(1)/final.def $$(call stamped,flow/common/gds.py) $$(if $$(filter siit,$(1)),$$(BLOCK_GDS))
+$(2)/$(1)/final.gds: $(2)/$(1)/final.def $$(call stamped,flow/common/gds.py) $$(if $$(filter siit,$(1)),$$(call block_gds,$(2)))
 	$$(PYTHON_KLAYOUT) flow/common/gds.py --def $$< --top $(1) --tech $$(KLAYOUT_TECH) \
-		--lef $$(call cell_lefs,$(1)) --gds $$(call cell_gds,$(1)) --allow-empty 'fake.*' \
+		--lef $$(call cell_lefs,$(1),$(2)) --gds $$(call cell_gds,$(1),$(2)) --allow-empty 'fake.*' \
 		$$(if $$(filter siit,$(1)),--blocks $$(PARTITIONS)) \
-		--out $$@ > build/$(1)/gds.log 2>&1 || { tail -20 build/$(1)/gds.log; exit 1; }
+		--out $$@ > $(2)/$(1)/gds.log 2>&1 || { tail -20 $(2)/$(1)/gds.log; exit 1; }
 
-floorplan-$(1): build/$(1)/floorplan.odb build/$(1)/floorplan.png
-global-place-$(1): build/$(1)/global_place.odb
-place-$(1): build/$(1)/place.odb build/$(1)/place.png
-cts-$(1): build/$(1)/cts.odb
-grt-$(1): build/$(1)/grt.odb
-route-$(1): build/$(1)/route.odb
-final-$(1): build/$(1)/final.odb build/$(1)/final.gds build/$(1)/final.png
+floorplan-$(1)$(4): $(2)/$(1)/floorplan.odb $(2)/$(1)/floorplan.png
+global-place-$(1)$(4): $(2)/$(1)/global_place.odb
+place-$(1)$(4): $(2)/$(1)/place.odb $(2)/$(1)/place.png
+cts-$(1)$(4): $(2)/$(1)/cts.odb
+grt-$(1)$(4): $(2)/$(1)/grt.odb
+route-$(1)$(4): $(2)/$(1)/route.odb
+final-$(1)$(4): $(2)/$(1)/final.odb $(2)/$(1)/final.gds $(2)/$(1)/final.png
 
-congestion-$(1): build/$(1)/place.odb flow/common/congestion.tcl
-	$$(call layout_run,$(1),congestion)
-	@grep -A12 'Final congestion report' build/$(1)/congestion.log
+congestion-$(1)$(4): $(2)/$(1)/place.odb flow/common/congestion.tcl
+	$$(call layout_run,$(1),congestion,,$(2),$(3))
+	@grep -A12 'Final congestion report' $(2)/$(1)/congestion.log
 
-check-floorplan-$(1): build/$(1)/place.odb
-	$$(call layout_env,$(1)) CHECK_INPUT=build/$(1)/place.odb $$(PNR) -no_splash -exit scripts/check_floorplan.tcl
+check-floorplan-$(1)$(4): $(2)/$(1)/place.odb
+	$$(call layout_env,$(1),$(2),$(3)) CHECK_INPUT=$(2)/$(1)/place.odb $$(PNR) -no_splash -exit scripts/check_floorplan.tcl
 
-.PHONY: floorplan-$(1) global-place-$(1) place-$(1) cts-$(1) grt-$(1) route-$(1) final-$(1) congestion-$(1) check-floorplan-$(1)
+.PHONY: floorplan-$(1)$(4) global-place-$(1)$(4) place-$(1)$(4) cts-$(1)$(4) grt-$(1)$(4) route-$(1)$(4) final-$(1)$(4) congestion-$(1)$(4) check-floorplan-$(1)$(4)
 endef
-$(foreach level,$(PARTITIONS) siit,$(eval $(call layout_rules,$(level))))
+$(foreach level,$(PARTITIONS) siit,$(eval $(call layout_rules,$(level),build,$(level))))
 
 # PARTITION VIEWS
 # One session a corner, from the constraints without their driving cells: the top drives each
 # port from its own cells, and a driver in the view would count in every arc.
+# $(1) level, $(2) build folder, $(3) settings name, $(4) the targets' suffix, as for the layout
 define view_rules
-build/$(1)/views.sdc: $$(call stamped,$$(LAYOUT_SDC_$(1)))
+$(2)/$(1)/views.sdc: $$(call stamped,$$(LAYOUT_SDC_$(3)))
 	@mkdir -p $$(@D)
-	sed '/^set_driving_cell/d' $$(LAYOUT_SDC_$(1)) > $$@
+	sed '/^set_driving_cell/d' $$(LAYOUT_SDC_$(3)) > $$@
 
-build/$(1)/$(1).lef: build/$(1)/$(1).slow.lib
+$(2)/$(1)/$(1).lef: $(2)/$(1)/$(1).slow.lib
 	@:
 
-build/$(1)/$(1).%.lib: build/$(1)/final.odb build/$(1)/final.spef build/$(1)/views.sdc $$(call stamped,flow/common/abstract.tcl)
-	$$(call layout_env,$(1)) SDC_FILE=build/$(1)/views.sdc VIEW_CORNER=$$* CORNERS=$$* $$(layout_pin) \
+$(2)/$(1)/$(1).%.lib: $(2)/$(1)/final.odb $(2)/$(1)/final.spef $(2)/$(1)/views.sdc $$(call stamped,flow/common/abstract.tcl)
+	$$(call layout_env,$(1),$(2),$(3)) SDC_FILE=$(2)/$(1)/views.sdc VIEW_CORNER=$$* CORNERS=$$* $$(layout_pin) \
 		$$(PNR) -threads $$(LAYOUT_THREADS) -no_splash -exit flow/common/abstract.tcl \
-		> build/$(1)/abstract_$$*.log 2>&1 || { tail -30 build/$(1)/abstract_$$*.log; exit 1; }
+		> $(2)/$(1)/abstract_$$*.log 2>&1 || { tail -30 $(2)/$(1)/abstract_$$*.log; exit 1; }
 
-views-$(1): $$(foreach corner,$$(VIEW_CORNERS),build/$(1)/$(1).$$(corner).lib) build/$(1)/$(1).lef
-.PHONY: views-$(1)
+views-$(1)$(4): $$(foreach corner,$$(VIEW_CORNERS),$(2)/$(1)/$(1).$$(corner).lib) $(2)/$(1)/$(1).lef
+.PHONY: views-$(1)$(4)
 endef
-$(foreach block,$(PARTITIONS),$(eval $(call view_rules,$(block))))
+$(foreach block,$(PARTITIONS),$(eval $(call view_rules,$(block),build,$(block))))
 
 # The top's own views, for the chip that places the block
-$(eval $(call view_rules,siit))
+$(eval $(call view_rules,siit,build,siit))
 
 # FLOORPLAN CHECK ON A FAULTY LAYOUT
 # A lane layout with one macro turned R90, one ingress pin moved to the north edge and the cut

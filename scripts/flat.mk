@@ -11,6 +11,9 @@ FLAT_TOP      = $(lastword $(FLAT_LEVELS))
 FLAT_MODES    = func shift
 FLAT_CORNERS  = slow fast
 FLAT_ROOT     = build/flat
+# The levels' build folder and the suffix of their settings and constraints (a speed grade's)
+FLAT_BUILD   ?= build
+FLAT_SUFFIX  ?=
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 # Parasitics are the layout's extracted SPEF after routing, and before it an estimate from the
@@ -18,8 +21,8 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 # have no tree, so their clocks stay ideal.
 FLAT_PARASITICS ?= $(if $(filter final,$(FLAT_STAGE)),extracted,estimated)
 flat_clocks = $(if $(filter synth floorplan global_place place,$(1)),ideal,propagated)
-flat_netlist = $(or $(FLAT_NETLIST_$(1)),build/$(1)/$(2).v)
-flat_spef = $(or $(FLAT_SPEF_$(1)),$(if $(filter extracted,$(3)),build/$(1)/$(2).spef,$(if $(filter estimated,$(3)),$(FLAT_ROOT)/$(2)/$(1).spef,none)))
+flat_netlist = $(or $(FLAT_NETLIST_$(1)),$(FLAT_BUILD)/$(1)/$(2).v)
+flat_spef = $(or $(FLAT_SPEF_$(1)),$(if $(filter extracted,$(3)),$(FLAT_BUILD)/$(1)/$(2).spef,$(if $(filter estimated,$(3)),$(FLAT_ROOT)/$(2)/$(1).spef,none)))
 
 $(if $(filter extracted estimated none,$(FLAT_PARASITICS)),,$(error FLAT_PARASITICS is extracted, estimated or none, not $(FLAT_PARASITICS)))
 
@@ -30,12 +33,13 @@ flat_env = FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) FLAT_LEVELS="$(FLAT_LEVELS
 		FLAT_SPEF_$(level)=$(call flat_spef,$(level),$(1),$(2)))
 
 # $(call flat_session,MODE,CORNER,FOLDER), after flat_env; flat_command starts the session
-flat_session = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=constraints/$(FLAT_TOP).$(1).sdc FLAT_OUT=$(3)
+# The top's constraints of the mode: FLAT_SDC_MODE where set
+flat_session = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(or $(FLAT_SDC_$(1)),constraints/$(FLAT_TOP).$(1).sdc) FLAT_OUT=$(3)
 flat_command = $(PNR) -threads $(FLAT_THREADS) -no_splash -exit scripts/flat_timing.tcl
 
 # $(call flat_estimate,LEVEL,STAGE)
-flat_estimate = LEVEL=$(1) FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) BUILD_ROOT=build BUILD_DIR=build/$(1) \
-	FROM_STAGE=$(2) SDC_FILE=constraints/$(1).func.sdc FLAT_ESTIMATE=$(FLAT_ROOT)/$(2)/$(1).spef $(flat_command)
+flat_estimate = LEVEL=$(1)$(FLAT_SUFFIX) FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) BUILD_ROOT=$(FLAT_BUILD) BUILD_DIR=$(FLAT_BUILD)/$(1) \
+	FROM_STAGE=$(2) SDC_FILE=constraints/$(1)$(FLAT_SUFFIX).func.sdc FLAT_ESTIMATE=$(FLAT_ROOT)/$(2)/$(1).spef $(flat_command)
 
 # ESTIMATED PARASITICS
 # Written afresh on every run, so that they always match the placed databases.

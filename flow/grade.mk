@@ -1,0 +1,144 @@
+# THE 1.25 GHZ SPEED GRADE
+# B0's function at an 800 ps core clock in B0's outline, pins and port budgets. Its RTL is B0's
+# patched tree with the grade's own timing patches (rtl/g1250) on top, written to
+# build/g1250/rtl, so that A0's and B0's sources stay as they are. Every level runs the whole
+# layout from synthesis, on the 1.125 GHz floorplans, in build/g1250/LEVEL, with the settings
+# under flow/LEVEL_1250 and the constraints constraints/LEVEL_1250.func.sdc. Included after the
+# B0 rules of the Makefile.
+$(if $(B0_RTL_DIR),,$(error flow/grade.mk is included before B0_RTL_DIR is set))
+
+GRADE         = 1250
+GRADE_DIR     = build/g$(GRADE)
+GRADE_RTL_DIR = $(GRADE_DIR)/rtl
+GRADE_PATCHES = $(sort $(wildcard rtl/g$(GRADE)/*.patch))
+
+$(foreach level,$(LEVELS),$(eval LAYOUT_SDC_$(level)_$(GRADE) ?= constraints/$(level)_$(GRADE).func.sdc))
+
+# RTL: B0's tree, then the grade's patches in name order
+$(GRADE_DIR)/rtl.done: $(B0_DIR)/rtl.done $(call stamped,$(GRADE_PATCHES))
+	rm -rf $(GRADE_RTL_DIR)
+	mkdir -p $(GRADE_RTL_DIR)
+	cp -r $(B0_RTL_DIR)/. $(GRADE_RTL_DIR)/
+	for patch in $(GRADE_PATCHES); do patch -s -d $(GRADE_DIR) -p0 --no-backup-if-mismatch < $$patch || exit 1; done
+	touch $@
+
+grade-rtl: $(GRADE_DIR)/rtl.done
+
+.PHONY: grade-rtl
+
+# SYNTHESIS
+# The same script and level settings as A0 and B0, with the grade's constraints and RTL
+grade_rtl = $(patsubst rtl/%,$(GRADE_RTL_DIR)/%,$(RTL_$(1)))
+grade_synth_env = $(call synth_env,$(1)) SYNTH_OUT=$(GRADE_DIR)/$(1) SYNTH_SDC=$(LAYOUT_SDC_$(1)_$(GRADE)) \
+	SYNTH_FILES="$(call grade_rtl,$(1))"
+
+define grade_synth_rules
+$(GRADE_DIR)/$(1)/synth.v: $(GRADE_DIR)/rtl.done $$(call stamped,$$(wildcard designs/$(1)_$(GRADE).json) \
+		$$(LAYOUT_SDC_$(1)_$(GRADE)) $$(SYNTH_SCRIPT))
+	@mkdir -p $(GRADE_DIR)/$(1)
+	$$(call grade_synth_env,$(1)) $$(SYNTH_RUN) > $(GRADE_DIR)/$(1)/synth.log 2>&1 || { tail -20 $(GRADE_DIR)/$(1)/synth.log; exit 1; }
+	@cat $(GRADE_DIR)/$(1)/synth_counts.txt
+
+$(GRADE_DIR)/$(1)/synth.v.sha: $(GRADE_DIR)/$(1)/synth.v
+	@sha256sum $$< | cmp -s - $$@ 2>/dev/null || sha256sum $$< > $$@
+
+synth-$(1)_$(GRADE): $(GRADE_DIR)/$(1)/synth.v
+
+# The final netlist against the grade's RTL, guided by its synthesis
+equiv-$(1)_$(GRADE): $(GRADE_DIR)/$(1)/final.v $(GRADE_DIR)/$(1)/synth.v
+	$$(call grade_synth_env,$(1)) EQUIV_OUT=$(GRADE_DIR)/$(1) $$(EQUIV_RUN) $(1) $(GRADE_DIR)/$(1)/final.v $$(CLOCKS_$(1))
+
+.PHONY: synth-$(1)_$(GRADE) equiv-$(1)_$(GRADE)
+endef
+$(foreach level,$(LEVELS),$(eval $(call grade_synth_rules,$(level))))
+
+# LAYOUT AND VIEWS
+# The rules of A0's layout, in the grade's folder and with its settings; the targets carry the
+# grade's suffix (place-siit_lane_1250, final-siit_1250, views-siit_map_1250 and so on)
+$(foreach level,$(PARTITIONS) siit,$(eval $(call layout_rules,$(level),$(GRADE_DIR),$(level)_$(GRADE),_$(GRADE))))
+$(foreach level,$(PARTITIONS) siit,$(eval $(call view_rules,$(level),$(GRADE_DIR),$(level)_$(GRADE),_$(GRADE))))
+
+# Every level placed: the trial at 800 ps
+place-$(GRADE): $(foreach level,$(PARTITIONS) siit,place-$(level)_$(GRADE))
+
+.PHONY: place-$(GRADE)
+
+# PATH CLASSES
+# The worst setup path of each class (ports, SRAM reads, the residue loop, bank compare, the
+# top's channels and so on) at a stage of the grade's layout: placement by default, with the
+# flow's estimates, or the routed layout with its extracted parasitics (CLASS_STAGE=final).
+CLASS_STAGE ?= place
+CLASS_DIR    = $(GRADE_DIR)/classes
+
+define grade_class_rules
+classes-$(1)_$(GRADE):
+	@mkdir -p $(CLASS_DIR)
+	@$$(call layout_env,$(1),$(GRADE_DIR),$(1)_$(GRADE)) FROM_STAGE=$$(CLASS_STAGE) \
+		CLASS_OUTPUT=$(CLASS_DIR)/$(1).$$(CLASS_STAGE).txt \
+		CLASS_SPEF=$$(if $$(filter final,$$(CLASS_STAGE)),$(GRADE_DIR)/$(1)/final.spef) \
+		$$(PNR) -threads $$(LAYOUT_THREADS) -no_splash -exit scripts/path_classes.tcl \
+		> $(CLASS_DIR)/$(1).$$(CLASS_STAGE).log 2>&1 || { tail -5 $(CLASS_DIR)/$(1).$$(CLASS_STAGE).log; exit 1; }
+	@sed -n '1,/^$$$$/p' $(CLASS_DIR)/$(1).$$(CLASS_STAGE).txt
+
+.PHONY: classes-$(1)_$(GRADE)
+endef
+$(foreach level,$(PARTITIONS) siit,$(eval $(call grade_class_rules,$(level))))
+
+classes-$(GRADE): $(foreach level,$(PARTITIONS) siit,classes-$(level)_$(GRADE))
+
+.PHONY: classes-$(GRADE)
+
+# SIGN-OFF CONFIGURATIONS AND DESIGN DESCRIPTIONS
+# Generated from A0's configurations and B0's design descriptions by scripts/grade_config.py,
+# which says what changes
+signoff/%_$(GRADE).toml: signoff/%.toml $(call stamped,scripts/grade_config.py)
+	python3 scripts/grade_config.py toml $< --out $@
+
+designs/%_$(GRADE).json: designs/%_b0.json $(call stamped,scripts/grade_config.py)
+	python3 scripts/grade_config.py json $< --out $@
+
+grade-configs: $(foreach level,$(LEVELS),signoff/$(level)_$(GRADE).toml designs/$(level)_$(GRADE).json)
+
+.PHONY: grade-configs
+
+# Feed points of the grade's top at the bump model; generated, and committed with its generator
+signoff/siit_$(GRADE).power.toml: $(GRADE_DIR)/siit/final.def $(call stamped,scripts/bump_sources.py)
+	python3 scripts/bump_sources.py $< --out $@
+
+# FUNCTION CHECKS
+# The bench runs on the grade's RTL as for B0 (the B0 revision setting); the RTL tree is written first
+define grade_function_rule
+ci-function-$(1)_$(GRADE): grade-rtl
+	signoff run signoff/$(1)_$(GRADE).toml --only $$(CI_CHECKS) --out build/ci/$(1)_$(GRADE).function
+.PHONY: ci-function-$(1)_$(GRADE)
+endef
+$(foreach level,$(LEVELS),$(eval $(call grade_function_rule,$(level))))
+
+ci-function-$(GRADE): $(foreach level,$(LEVELS),ci-function-$(level)_$(GRADE))
+
+.PHONY: ci-function-$(GRADE)
+
+# LAYOUTS AND SIGN-OFF
+layouts-$(GRADE): $(foreach level,$(PARTITIONS),$(GRADE_DIR)/$(level)/final.gds views-$(level)_$(GRADE)) \
+	$(GRADE_DIR)/siit/final.gds signoff/siit_$(GRADE).power.toml grade-rtl
+
+signoff-$(GRADE)-siit_lane: layouts-$(GRADE) signoff/siit_lane_$(GRADE).toml designs/siit_lane_$(GRADE).json
+	signoff run signoff/siit_lane_$(GRADE).toml $(SIGNOFF_FLAGS)
+
+signoff-$(GRADE)-siit_map: layouts-$(GRADE) signoff/siit_map_$(GRADE).toml designs/siit_map_$(GRADE).json
+	signoff run signoff/siit_map_$(GRADE).toml $(SIGNOFF_FLAGS)
+
+signoff-$(GRADE)-siit: layouts-$(GRADE) signoff/siit_$(GRADE).toml designs/siit_$(GRADE).json \
+		signoff-$(GRADE)-siit_lane signoff-$(GRADE)-siit_map
+	signoff run signoff/siit_$(GRADE).toml $(SIGNOFF_FLAGS)
+
+.PHONY: layouts-$(GRADE) $(foreach level,$(LEVELS),signoff-$(GRADE)-$(level))
+
+# FLAT TIMING
+# A0's run on the grade's netlists and parasitics, with the grade's functional constraints at the
+# top; FLAT_STAGE=place times the placed levels on estimates (the trial)
+flat-timing-$(GRADE):
+	$(MAKE) flat-timing FLAT_ROOT=build/flat_$(GRADE) FLAT_BUILD=$(GRADE_DIR) FLAT_SUFFIX=_$(GRADE) \
+		FLAT_SDC_func=constraints/siit_$(GRADE).func.sdc
+
+.PHONY: flat-timing-$(GRADE)

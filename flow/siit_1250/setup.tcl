@@ -1,0 +1,2 @@
+# The 1.25 GHz speed grade of siit: the settings of the 1.125 GHz revisions, with the changes below.
+source $flow_dir/siit/setup.tcl
