@@ -83,3 +83,46 @@ configuration, not here.
      - high
      - Each lane keeps its last four lookup answers and reuses them for repeated keys. A table write empties the caches.
      - Testbench run ``steady``: one destination on all four lanes, and one flow per lane with four of the eight keys in one bank.
+
+The 1.25 GHz speed grade
+------------------------
+
+The job for the 1.25 GHz speed grade and its limits were read against the
+requirements and the released design once more. Rows G1 to G5 are the faults
+that this reading found, with what changed for each. The grade's run records
+say how each test or run came out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 28 26
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - At the top the ``"*"`` budget of the functional mode held ``scan_in``, ``scan_out`` and ``scan_en`` to the 400 and 355 ps stream budgets. The released top's worst path is ``scan_in[61]`` into lane 3, +32.7 ps at 888.9 ps and so about -56 ps at 800 ps, on a path that only shifts, at 100 MHz.
+     - high
+     - The grade's top limits give the scan ports an entry of their own in the functional mode, ahead of ``"*"``, that binds nothing; they are timed in the shift mode at 5 ns. The grade's constraints give the scan ports 0 ps outside in the functional mode at the top and in both partitions, where the 1.125 GHz revisions spent 600 ps, with the reason written beside them; the partitions' sign-off configurations carry the matching ``scan_*`` entry.
+     - The sign-off ``sdc`` and ``slack`` checks of every level of the grade in both modes; the grade's flat timing in both modes.
+   * - G2
+     - The testbench is fixed for the grade, and it asserts cycle counts after reset (``in_tready``, ``out_tvalid``) and of the table clear. A register stage added on the reset or table path would fail those runs with no way to mend the bench, and a mutant that survives in retimed logic could get no new test.
+     - high
+     - The grade keeps every cycle count that the bench asserts. Where a change cannot, the failing run or surviving mutant stays in as a listed miss with its reason, and the testbench does not change.
+     - Every bench run on the grade's RTL and netlists; the mutants on the grade's RTL.
+   * - G3
+     - Sign-off's 87.76% at the top was read as the density of the top strip. It counts the partitions as blocks in the top's core; the top's own cells fill about 11% of the area outside them. Reworking the top floorplan on that reading would move the partitions and break the drop-in.
+     - medium
+     - The grade keeps B0's top floorplan, partition origins and pin places, and adds any repeaters or registers in the existing channels and strip.
+     - The floorplan check and the die-area goals at the grade's top.
+   * - G4
+     - The job asked for hold at the fast corner only. The requirements ask for setup and hold at the slow corner and hold at the fast corner too, and faster cells in the grade can move hold at the slow corner.
+     - medium
+     - Setup and hold at the slow corner, and hold at the fast corner.
+     - Sign-off ``slack`` at every corner; the grade's flat timing at both corners.
+   * - G5
+     - Read literally, "includes the locked limits" pointed a configuration outside the repository, which a fresh clone cannot read.
+     - medium
+     - Each configuration of the grade includes ``signoff/NAME_1250.limits.toml``, the repository's copy of the fixed limits.
+     - The lock check of every level of the grade, and the fresh-clone ``make signoff`` of release 1.1.

@@ -33,8 +33,11 @@ flat_env = FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) FLAT_LEVELS="$(FLAT_LEVELS
 		FLAT_SPEF_$(level)=$(call flat_spef,$(level),$(1),$(2)))
 
 # $(call flat_session,MODE,CORNER,FOLDER), after flat_env; flat_command starts the session
-# The top's constraints of the mode: FLAT_SDC_MODE where set
-flat_session = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(or $(FLAT_SDC_$(1)),constraints/$(FLAT_TOP).$(1).sdc) FLAT_OUT=$(3)
+# The top's constraints of each mode. The recipes name the mode in the shell, so the shell picks them.
+FLAT_SDC_func  ?= constraints/$(FLAT_TOP).func.sdc
+FLAT_SDC_shift ?= constraints/$(FLAT_TOP).shift.sdc
+flat_session = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(3) \
+	FLAT_SDC=$$(case $(1) in (func) echo $(FLAT_SDC_func);; (shift) echo $(FLAT_SDC_shift);; (*) echo no-mode-$(1);; esac)
 flat_command = $(PNR) -threads $(FLAT_THREADS) -no_splash -exit scripts/flat_timing.tcl
 
 # $(call flat_estimate,LEVEL,STAGE)
