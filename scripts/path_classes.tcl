@@ -6,7 +6,11 @@
 # points match nothing, or that has no constrained path, fails the run.
 source $::env(FLOW_DIR)/common/open.tcl
 
+# Once the tree stands, the constraints are read again so that port budgets count from the
+# registers' mean clock arrival, as the flow and sign-off count them
 if {$::env(FROM_STAGE) in {cts grt route final}} {
+  set ::clock_tree_built 1
+  read_constraints $::env(SDC_FILE)
   set_propagated_clock [all_clocks]
 }
 if {[info exists ::env(CLASS_SPEF)] && $::env(CLASS_SPEF) ne ""} {
