@@ -201,3 +201,54 @@ proc hold_port_extra {} {
     set_output_delay {*}$::core_outside -min -$extra [get_ports $pattern]
   }
 }
+
+# PORT BUFFERS
+# The input buffer of each port that matches one of the patterns becomes the given cell
+proc port_delay_buffers {patterns cell} {
+  set master [[ord::get_db] findMaster $cell]
+  if {$master eq "NULL"} { error "port_delay_buffers: no cell $cell" }
+  set count 0
+  foreach pattern $patterns {
+    foreach port [get_ports -quiet $pattern] {
+      if {[get_property $port direction] ne "input"} continue
+      set bterm [[block] findBTerm [get_full_name $port]]
+      set net [$bterm getNet]
+      if {$net eq "NULL"} continue
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[regexp {^input[0-9]+$} [$inst getName]]} {
+          $inst swapMaster $master
+          incr count
+        }
+      }
+    }
+  }
+  puts "port delay buffers: $count input buffers made $cell"
+  if {!$count} { error "port_delay_buffers: no input buffer matches $patterns" }
+}
+
+# A buffer on every input port, but clocks, whose net reaches a cell other than a port buffer
+proc buffer_bare_inputs {} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
+  }
+  set index 0
+  foreach bterm [[block] getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+    if {[$bterm getName] in $clock_ports} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL" || ![llength [$net getITerms]]} continue
+    set buffered 0
+    foreach iterm [$net getITerms] {
+      if {[regexp {^input[0-9]+$} [[$iterm getInst] getName]]} { set buffered 1 }
+    }
+    if {$buffered} continue
+    # Named like the port buffers (input, then a number above theirs), so that they are kept alike
+    while {[[block] findInst input[expr {90000 + $index}]] ne "NULL"} { incr index }
+    insert_buffer -net [get_nets [string map {[ \\[ ] \\]} [$net getName]]] -buffer_cell BUFx3_ASAP7_75t_SL \
+      -buffer_name input[expr {90000 + $index}]
+    puts "bare input [$bterm getName]: buffer input[expr {90000 + $index}]"
+    incr index
+  }
+}

@@ -65,7 +65,9 @@ proc extracted_timing {} {
 if {![info exists routed_hold_margin]} {
   set routed_hold_margin $hold_margin
 }
-set routed_rounds 3
+if {![info exists routed_rounds]} {
+  set routed_rounds 3
+}
 for {set round 1} {$round <= $routed_rounds} {incr round} {
   if {[catch extracted_timing message]} {
     puts "WARNING: routed repair left out, since extraction refused the layout: $message"
@@ -74,8 +76,18 @@ for {set round 1} {$round <= $routed_rounds} {incr round} {
   set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
   puts [format "routed round %d: setup %.2f ps, hold %.2f ps" $round $setup_slack $hold_slack]
-  if {$round > 1 && $setup_slack >= 0 && $hold_slack >= 0} break
+  set electrical_clean 1
+  if {[info exists routed_repair_design] && $routed_repair_design} {
+    set violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    puts "routed round $round: $violations slew and capacitance violations"
+    set electrical_clean [expr {$violations == 0}]
+  }
+  if {$round > 1 && $setup_slack >= 0 && $hold_slack >= 0 && $electrical_clean} break
   global_route -start_incremental
+  # A level may mend slew and capacitance on the extracted wires too (routed_repair_design)
+  if {[info exists routed_repair_design] && $routed_repair_design} {
+    repair_design
+  }
   repair_timing -setup -setup_margin $setup_margin
   hold_port_extra
   repair_timing -hold -hold_margin $routed_hold_margin -hold_missed_only -setup_margin $setup_margin -max_buffer_percent 50
