@@ -59,15 +59,16 @@ set_output_delay {*}$apb_outside -min 0 [get_ports {apb_pready apb_prdata apb_ps
 # With scan_en low the scan ports carry no function: scan_in reaches only the scan inputs of
 # flops whose multiplexers select the functional data, and scan_out follows flops that shift
 # nothing. The specification binds them in the shift mode alone (5 ns there), so in this mode
-# they take 0 ps outside and keep the whole period. Chain 7 holds the APB domain, so its pins are
-# timed against apb_pclk.
-set_input_delay {*}$core_outside -max 0 [get_ports {scan_en scan_in[6:0] scan_in[79:8]}]
+# they take a nominal 50 ps outside and keep the rest of the period (the partitions' sign-off
+# refused a budget of 0 for their scan pins, "max above 0", run r25). Chain 7 holds the APB
+# domain, so its pins are timed against apb_pclk.
+set_input_delay {*}$core_outside -max 50 [get_ports {scan_en scan_in[6:0] scan_in[79:8]}]
 set_input_delay {*}$core_outside -min 0 [get_ports {scan_en scan_in[6:0] scan_in[79:8]}]
-set_output_delay {*}$core_outside -max 0 [get_ports {scan_out[6:0] scan_out[79:8]}]
+set_output_delay {*}$core_outside -max 50 [get_ports {scan_out[6:0] scan_out[79:8]}]
 set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[6:0] scan_out[79:8]}]
-set_input_delay {*}$apb_outside -max 0 [get_ports {scan_in[7]}]
+set_input_delay {*}$apb_outside -max 50 [get_ports {scan_in[7]}]
 set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[7]}]
-set_output_delay {*}$apb_outside -max 0 [get_ports {scan_out[7]}]
+set_output_delay {*}$apb_outside -max 50 [get_ports {scan_out[7]}]
 set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[7]}]
 
 # ASYNCHRONOUS RESETS

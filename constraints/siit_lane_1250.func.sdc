@@ -77,9 +77,10 @@ set_input_delay {*}$outside -min $partition_hold [get_ports rst_n]
 # SCAN
 # With scan_en low the scan pins carry no function: scan_in reaches only the scan inputs of flops
 # whose multiplexers select the functional data, and scan_out only the top's scan ports. Shift is
-# timed in the shift mode at 10 ns, as the top times its scan ports in shift alone. Here they keep
-# the whole period, 0 ps outside, where the 1.125 GHz revisions spent 600 ps of it.
-set_input_delay {*}$outside -max 0 [get_ports {scan_en scan_in}]
+# timed in the shift mode at 10 ns, as the top times its scan ports in shift alone. Here they take
+# a nominal 50 ps outside and keep the rest of the period, where the 1.125 GHz revisions spent
+# 600 ps of it. (The sign-off's sdc check refused a budget of 0 there, "max above 0", run r25.)
+set_input_delay {*}$outside -max 50 [get_ports {scan_en scan_in}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in}]
-set_output_delay {*}$outside -max 0 [get_ports scan_out]
+set_output_delay {*}$outside -max 50 [get_ports scan_out]
 set_output_delay {*}$outside -min 0 [get_ports scan_out]

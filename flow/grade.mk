@@ -142,3 +142,52 @@ flat-timing-$(GRADE):
 		FLAT_SDC_func=constraints/siit_$(GRADE).func.sdc
 
 .PHONY: flat-timing-$(GRADE)
+
+# OWN CHECKS
+# The targets that sign-off does not measure, on the grade's routed databases, with A0's checks:
+# utilization, SLVT share, hold-repair share, spares and their reach, flops on clock leaves and
+# the top's channels; the totals against the grade's plan; scan shift and the four-state run on
+# the grade's routed netlists; the spare reports; and equivalence of each routed netlist with the
+# grade's RTL.
+GRADE_CHECK_DIR = $(GRADE_DIR)/checks
+
+# Planned placed cells of the grade, by scripts/cell_plan.tcl (BUILD_ROOT=build/g1250) on the
+# grade's first routed layouts, run r25: each level's logic at its synthesized count at 800 ps,
+# the other kinds as measured there, and hold repair at 5% of the level's placed cells
+GRADE_PLAN = siit_lane 51583 4 siit_map 26498 1 siit 20554 1
+
+define grade_check_rules
+check-targets-$(1)_$(GRADE):
+	@mkdir -p $(GRADE_CHECK_DIR)
+	@$$(call target_check,$(1),$(GRADE_DIR)/$(1)/final.odb) > $(GRADE_CHECK_DIR)/$(1).targets.log 2>&1; \
+		status=$$$$?; cat $(GRADE_CHECK_DIR)/$(1).targets.log; exit $$$$status
+
+spare-report-$(1)_$(GRADE):
+	@mkdir -p $(GRADE_CHECK_DIR)
+	@$$(call spare_report,$(1),$(GRADE_DIR)/$(1)/final.odb,$(GRADE_CHECK_DIR)/$(1).spares.txt) > $(GRADE_CHECK_DIR)/$(1).spares.log 2>&1; \
+		status=$$$$?; cat $(GRADE_CHECK_DIR)/$(1).spares.txt 2>/dev/null || tail -20 $(GRADE_CHECK_DIR)/$(1).spares.log; exit $$$$status
+
+.PHONY: check-targets-$(1)_$(GRADE) spare-report-$(1)_$(GRADE)
+endef
+$(foreach level,$(LEVELS),$(eval $(call grade_check_rules,$(level))))
+
+check-totals-$(GRADE):
+	@mkdir -p $(GRADE_CHECK_DIR)
+	@CHECK_PLAN="$(GRADE_PLAN)" $(call totals_check,$(foreach level,$(LEVELS),$(GRADE_DIR)/$(level)/final.odb)) \
+		> $(GRADE_CHECK_DIR)/totals.log 2>&1; status=$$?; cat $(GRADE_CHECK_DIR)/totals.log; exit $$status
+
+# The simulations write under build/sim, so they run one after another, in a make of their own
+GRADE_NETLISTS = $(foreach level,$(LEVELS),SIM_NETLIST_$(level)=$(GRADE_DIR)/$(level)/final.v)
+
+scan-shift-$(GRADE):
+	$(MAKE) scan-shift $(GRADE_NETLISTS)
+
+xcheck-netlist-$(GRADE):
+	$(MAKE) xcheck-netlist $(GRADE_NETLISTS)
+
+equiv-$(GRADE): $(foreach level,$(LEVELS),equiv-$(level)_$(GRADE))
+
+own-checks-$(GRADE): $(foreach level,$(LEVELS),check-targets-$(level)_$(GRADE) spare-report-$(level)_$(GRADE)) \
+	check-totals-$(GRADE) flat-timing-$(GRADE) scan-shift-$(GRADE) xcheck-netlist-$(GRADE)
+
+.PHONY: check-totals-$(GRADE) scan-shift-$(GRADE) xcheck-netlist-$(GRADE) equiv-$(GRADE) own-checks-$(GRADE)

@@ -1,27 +1,37 @@
 # HAND-OFF VIEWS
-# make handoff writes one folder for each revision and level, build/handoff/REVISION/LEVEL:
+# make handoff writes one folder for each revision and level, build/handoff/REVISION/LEVEL (A0,
+# B0, and 1250 for the 1.25 GHz speed grade):
 # GDS, LEF abstract, Liberty at each corner, routed netlist, SPEF at each corner, SDC of each
 # mode and the spare-cell report. The SPEF files are those of the level's sign-off run, one for
 # each corner (the kit has one set of RC rules, so they hold the same parasitics), so make
 # signoff comes first.
 HANDOFF_DIR  = build/handoff
-REVISIONS    = A0 B0
+REVISIONS    = A0 B0 $(GRADE)
 HANDOFF_MODES = func shift
 
 # The sign-off run names its corners by the cells' process corner
 SIGNOFF_CORNER_TAGS = SS TT FF
 
-revision_build   = $(if $(filter B0,$(1)),build/b0,build)
-revision_signoff = build/signoff/$(2)$(if $(filter B0,$(1)),_b0)
+revision_build   = $(if $(filter B0,$(1)),build/b0,$(if $(filter $(GRADE),$(1)),$(GRADE_DIR),build))
+revision_signoff = build/signoff/$(2)$(if $(filter B0,$(1)),_b0,$(if $(filter $(GRADE),$(1)),_$(GRADE)))
+# The level's settings name, and the constraints of a mode (the grade has its own functional ones)
+revision_settings = $(2)$(if $(filter $(GRADE),$(1)),_$(GRADE))
+revision_sdc      = constraints/$(if $(and $(filter $(GRADE),$(1)),$(filter func,$(3))),$(2)_$(GRADE),$(2)).$(3).sdc
 
-define handoff_rules
-$(HANDOFF_DIR)/$(1)/$(2)/$(2).%.sdc: $(call revision_build,$(1))/$(2)/final.odb constraints/$(2).%.sdc \
+# $(1) revision, $(2) level, $(3) mode
+define handoff_sdc_rule
+$(HANDOFF_DIR)/$(1)/$(2)/$(2).$(3).sdc: $(call revision_build,$(1))/$(2)/final.odb $(call revision_sdc,$(1),$(2),$(3)) \
 		$$(call stamped,flow/common/handoff_sdc.tcl $$(FLOW_COMMON))
 	@mkdir -p $$(@D)
-	$$(call layout_env,$(2)) BUILD_ROOT=$(call revision_build,$(1)) BUILD_DIR=$(call revision_build,$(1))/$(2) \
-		HANDOFF_MODE_SDC=constraints/$(2).$$*.sdc HANDOFF_SDC=$$@ \
+	$$(call layout_env,$(2),$(call revision_build,$(1)),$(call revision_settings,$(1),$(2))) \
+		HANDOFF_MODE_SDC=$(call revision_sdc,$(1),$(2),$(3)) HANDOFF_SDC=$$@ \
 		$$(PNR) -threads $$(LAYOUT_THREADS) -no_splash -exit flow/common/handoff_sdc.tcl \
-		> $(HANDOFF_DIR)/$(1)/$(2)/sdc_$$*.log 2>&1 || { tail -20 $(HANDOFF_DIR)/$(1)/$(2)/sdc_$$*.log; rm -f $$@; exit 1; }
+		> $(HANDOFF_DIR)/$(1)/$(2)/sdc_$(3).log 2>&1 || { tail -20 $(HANDOFF_DIR)/$(1)/$(2)/sdc_$(3).log; rm -f $$@; exit 1; }
+endef
+$(foreach revision,$(REVISIONS),$(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),\
+	$(eval $(call handoff_sdc_rule,$(revision),$(level),$(mode))))))
+
+define handoff_rules
 
 $(HANDOFF_DIR)/$(1)/$(2)/$(2).spares.txt: $(call revision_build,$(1))/$(2)/final.odb $$(call stamped,scripts/spare_report.tcl)
 	@mkdir -p $$(@D)

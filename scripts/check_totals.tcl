@@ -31,6 +31,10 @@ set plan {
   siit_map   25693         1
   siit       22207         1
 }
+# A speed grade gives its own plan in CHECK_PLAN, in the same three columns
+if {[info exists ::env(CHECK_PLAN)] && $::env(CHECK_PLAN) ne ""} {
+  set plan $::env(CHECK_PLAN)
+}
 set hold_share_target 5.0
 set cell_estimate 122000
 set macro_target 44
