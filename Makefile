@@ -152,11 +152,13 @@ own-checks: $(addprefix check-targets-,$(LEVELS)) check-totals flat-timing scan-
 layouts: build/siit_lane/final.gds views-siit_lane build/siit_map/final.gds views-siit_map \
 	build/siit/final.gds signoff/siit.power.toml
 
-# make signoff rebuilds and signs off both revisions: A0, then B0, whose metal-only stage starts
-# from A0's routed partitions and builds beside A0's sign-off runs.
-signoff: layouts layouts-b0 .WAIT signoff-siit_lane .WAIT signoff-siit_map .WAIT signoff-siit \
-	.WAIT signoff-b0-siit_lane .WAIT signoff-b0-siit_map .WAIT signoff-b0-siit
-	$(MAKE) -k own-checks own-checks-b0
+# make signoff rebuilds and signs off both revisions and the 1.25 GHz speed grade: A0, then B0,
+# whose metal-only stage starts from A0's routed partitions, then the grade, whose layouts build
+# beside A0's.
+signoff: layouts layouts-b0 layouts-1250 .WAIT signoff-siit_lane .WAIT signoff-siit_map .WAIT signoff-siit \
+	.WAIT signoff-b0-siit_lane .WAIT signoff-b0-siit_map .WAIT signoff-b0-siit \
+	.WAIT signoff-1250-siit_lane .WAIT signoff-1250-siit_map .WAIT signoff-1250-siit
+	$(MAKE) -k own-checks own-checks-b0 own-checks-1250
 
 .PHONY: signoff layouts own-checks $(addprefix signoff-,$(LEVELS))
 

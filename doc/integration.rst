@@ -2,9 +2,11 @@ Exshaw-SIIT integration notes
 =============================
 
 These notes are for the chip team that places two Exshaw-SIIT blocks, one per
-switch pipe. They hold for both revisions. A0 is the first revision, and B0 is
-a metal-only respin of the two partitions, which the chip can swap in without
-moving anything (see Revisions A0 and B0 below). Ports and registers are given
+switch pipe. They hold for both revisions and the speed grade. A0 is the first
+revision, and B0 is a metal-only respin of the two partitions, which the chip
+can swap in without moving anything (see Revisions A0 and B0 below). The
+1.25 GHz speed grade has B0's function in the same outline, pins and budgets,
+with a layout of its own (see The 1.25 GHz speed grade at the end). Ports and registers are given
 in the interface specification, and the translation in the specification,
 section Translation.
 
@@ -233,3 +235,22 @@ siit       none         3.95%               3.95%
 
 Each revision's ``LEVEL.spares.txt`` in its hand-off folder lists the spares
 used (instance, kind and the net each now drives) and those left by kind.
+
+The 1.25 GHz speed grade
+------------------------
+
+The speed grade is for a faster grade of the chip. It has B0's function, with
+``core_clk`` at 1.25 GHz (800 ps), and drops into B0's place: the outline
+(364.176 x 455.76 um), the pins with their layers and positions, the
+partitions' origins and the top's floorplan are B0's. Its RTL is B0's, with
+no change for timing: the 800 ps clock was met by the layout alone. Each level
+has a layout of its own from synthesis (new placement, clock trees, cells and
+wires), so the grade is a new mask set, not a respin of B0, and its GDS,
+netlists, parasitics and timing views replace B0's as a whole.
+
+- Clocks. ``core_clk`` at 800 ps in ``func``; ``apb_pclk`` at 10 ns; both at 10 ns in ``shift``. The uncertainty (27 ps setup, 8 ps hold) and the 5% derates are those of B0.
+- Budgets. The stream and APB budgets of the table above hold in absolute terms: 400 ps in and 355 ps out on the stream ports (50% and 44% of 800 ps), 5 ns on APB. The scan ports carry no function with ``scan_en`` low, and the grade binds them in ``shift`` alone (5 ns); in ``func`` their constraints give them a nominal 50 ps outside. The resets' paths to their synchronizers are bounded to 700 ps inside the block.
+- Cycle counts. Every cycle count is B0's: the latency bound of 16 cycles (15 measured on the workload, 12.0 ns at 1.25 GHz), the table clear of 256 cycles after a core reset (204.8 ns), and ``in<n>_tready`` falling within five ``core_clk`` edges of the fall of ``core_rst_n``. Line rate from 128-byte datagrams rises with the clock: 415.74 Mpps on the slowest lane of the workload, against 374.16 Mpps at 1.125 GHz.
+- Registers. ``ID`` reads 0x53494954, as in A0 and B0, and no register tells the grade apart: the chip must record which it placed.
+- Hand-off. ``make handoff`` writes the grade's views to ``build/handoff/1250/LEVEL/``, with the same files as for A0 and B0. Its ``func`` constraints are the grade's own.
+

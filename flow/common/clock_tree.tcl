@@ -43,6 +43,14 @@ proc tree_buffers {net} {
   return $found
 }
 
+# GATE BRANCHES
+# (before the SRAM buffers are added, with the tree as the tree builder left it)
+# A level may give the branch of some clock gates another Vt (gate_branch_vt: instance patterns
+# and a Vt), where the gate's own subtree puts its registers too far from the mean arrival
+if {[info exists gate_branch_vt]} {
+  gate_branch_vt {*}$gate_branch_vt
+}
+
 # The leaf buffer below net nearest to a point, or an empty string where net has no tree
 proc nearest_leaf {net x y} {
   set buffers [tree_buffers $net]
@@ -67,7 +75,17 @@ proc early_feed {net x y} {
   set driver [$feed getFirstOutput]
   if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} { return $feed }
   set above [[[$driver getInst] findITerm A] getNet]
-  expr {$above eq "NULL" ? $feed : $above}
+  if {$above eq "NULL"} { return $feed }
+  # A level may hang its SRAMs further up the tree (sram_feed_levels, 1 unless it sets more)
+  set levels [expr {[info exists ::sram_feed_levels] ? $::sram_feed_levels : 1}]
+  for {set level 1} {$level < $levels} {incr level} {
+    set driver [$above getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} break
+    set next [[[$driver getInst] findITerm A] getNet]
+    if {$next eq "NULL"} break
+    set above $next
+  }
+  return $above
 }
 
 # One buffer for the clock pins of an SRAM that share a net

@@ -5,12 +5,14 @@ source $::env(FLOW_DIR)/common/open.tcl
 # Every switching port meets a buffer, so the port's load and drive stay those of one cell. The
 # buffers are kept from later repairs, which took one off the lane's critical response port.
 buffer_ports -inputs -outputs
-# A level may list inputs whose port buffer is a delay cell (port_delay_buffers: patterns and a
-# cell), for pins that need delay for hold at the fast corner and have setup to spare: one cell
-# then serves as buffer and delay, where a buffer and delay cells served before. It may also ask
-# for a buffer on every input that buffer_ports left bare (buffer_bare_inputs).
-if {[info exists port_delay_buffers]} {
-  port_delay_buffers {*}$port_delay_buffers
+# A level may give the port buffers of some ports another cell (port_buffer_cells: pairs of
+# patterns and a cell), such as a delay cell at an input that needs delay for hold and has setup
+# to spare, where one cell then serves as buffer and delay. It may also ask for a buffer on every
+# input that buffer_ports left bare (buffer_bare_inputs).
+if {[info exists port_buffer_cells]} {
+  foreach {patterns cell} $port_buffer_cells {
+    port_buffer_cell $patterns $cell
+  }
 }
 if {[info exists buffer_bare_inputs] && $buffer_bare_inputs} {
   buffer_bare_inputs

@@ -203,28 +203,28 @@ proc hold_port_extra {} {
 }
 
 # PORT BUFFERS
-# The input buffer of each port that matches one of the patterns becomes the given cell
-proc port_delay_buffers {patterns cell} {
+# The port buffer of each port that matches one of the patterns (the input buffer that the port
+# drives, or the output buffer that drives it) becomes the given cell
+proc port_buffer_cell {patterns cell} {
   set master [[ord::get_db] findMaster $cell]
-  if {$master eq "NULL"} { error "port_delay_buffers: no cell $cell" }
+  if {$master eq "NULL"} { error "port_buffer_cells: no cell $cell" }
   set count 0
   foreach pattern $patterns {
     foreach port [get_ports -quiet $pattern] {
-      if {[get_property $port direction] ne "input"} continue
       set bterm [[block] findBTerm [get_full_name $port]]
       set net [$bterm getNet]
       if {$net eq "NULL"} continue
       foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {[regexp {^input[0-9]+$} [$inst getName]]} {
+        if {[regexp {^(input|output)[0-9]+$} [$inst getName]]} {
           $inst swapMaster $master
           incr count
         }
       }
     }
   }
-  puts "port delay buffers: $count input buffers made $cell"
-  if {!$count} { error "port_delay_buffers: no input buffer matches $patterns" }
+  puts "port buffer cells: $count port buffers made $cell"
+  if {!$count} { error "port_buffer_cells: no port buffer matches $patterns" }
 }
 
 # A buffer on every input port, but clocks, whose net reaches a cell other than a port buffer
@@ -252,3 +252,38 @@ proc buffer_bare_inputs {} {
     incr index
   }
 }
+
+# CLOCK GATE BRANCHES IN ANOTHER VT
+# The buffer that feeds each matching clock gate, and every tree buffer below the gate, take the
+# given Vt (L, SL or R), which moves the gate's registers earlier or later by part of a stage
+proc gate_branch_vt {patterns vt} {
+  set gates {}
+  foreach inst [[block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} { lappend gates $inst; break }
+    }
+  }
+  if {![llength $gates]} { error "gate_branch_vt: no clock gate matches $patterns" }
+  set swapped 0
+  foreach gate $gates {
+    set buffers {}
+    set feed [[[$gate findITerm CLK] getNet] getFirstOutput]
+    if {$feed ne "NULL" && [string match clkbuf_* [[$feed getInst] getName]]} {
+      lappend buffers [$feed getInst]
+    }
+    lappend buffers {*}[tree_buffers [[$gate findITerm GCLK] getNet]]
+    foreach buffer $buffers {
+      set name [[$buffer getMaster] getName]
+      regsub {_ASAP7_75t_[A-Z]+$} $name "_ASAP7_75t_$vt" other
+      if {$other eq $name} continue
+      set master [[ord::get_db] findMaster $other]
+      if {$master eq "NULL"} { error "gate_branch_vt: no cell $other" }
+      $buffer swapMaster $master
+      incr swapped
+    }
+    puts "gate branch vt: [$gate getName], [llength $buffers] buffers"
+  }
+  puts "gate branch vt: $swapped buffers made $vt"
+}
+

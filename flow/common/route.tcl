@@ -65,6 +65,15 @@ proc extracted_timing {} {
 if {![info exists routed_hold_margin]} {
   set routed_hold_margin $hold_margin
 }
+# The setup slack that the routed hold repair keeps (routed_hold_setup_margin), the level's setup
+# margin unless it sets one of its own
+if {![info exists routed_hold_setup_margin]} {
+  set routed_hold_setup_margin $setup_margin
+}
+# The rounds go on while hold slack is under routed_hold_floor (0 unless the level sets one)
+if {![info exists routed_hold_floor]} {
+  set routed_hold_floor 0
+}
 if {![info exists routed_rounds]} {
   set routed_rounds 3
 }
@@ -82,7 +91,7 @@ for {set round 1} {$round <= $routed_rounds} {incr round} {
     puts "routed round $round: $violations slew and capacitance violations"
     set electrical_clean [expr {$violations == 0}]
   }
-  if {$round > 1 && $setup_slack >= 0 && $hold_slack >= 0 && $electrical_clean} break
+  if {$round > 1 && $setup_slack >= 0 && $hold_slack >= $routed_hold_floor && $electrical_clean} break
   global_route -start_incremental
   # A level may mend slew and capacitance on the extracted wires too (routed_repair_design)
   if {[info exists routed_repair_design] && $routed_repair_design} {
@@ -90,7 +99,7 @@ for {set round 1} {$round <= $routed_rounds} {incr round} {
   }
   repair_timing -setup -setup_margin $setup_margin
   hold_port_extra
-  repair_timing -hold -hold_margin $routed_hold_margin -hold_missed_only -setup_margin $setup_margin -max_buffer_percent 50
+  repair_timing -hold -hold_margin $routed_hold_margin -hold_missed_only -setup_margin $routed_hold_setup_margin -max_buffer_percent 50
   detailed_placement
   global_route -end_incremental
   detailed_route -output_drc $::env(BUILD_DIR)/route_drc.rpt {*}$route_args
