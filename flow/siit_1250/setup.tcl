@@ -7,12 +7,7 @@ source $flow_dir/siit/setup.tcl
 # missed its 355 ps budget by 7.9 ps (run r26). The in<n>_tready outputs get an LVT BUFx4; the
 # other outputs keep the delay cell, with 180 ps of setup to spare at placement (run r24).
 #
-# The ingress data pins needed a delay cell after their port buffer at about half the bits
-# (1,213 of the top's 1,720 hold-repair cells, 8.1%, run r28): the lanes' timing views ask for
-# their data 84 to 92 ps after the lane's clock pin at the fast corner, a few ps past what the
-# HB1xp67 port buffer gives. Their port buffer is an HB3xp67, which had the setup to spare
-# (+116 ps at placement, run r24).
-set port_buffer_cells {
-  {in*_tready} BUFx4_ASAP7_75t_L
-  {in*_tdata in*_tkeep} HB3xp67_ASAP7_75t_L
-}
+# With an HB3xp67 as the ingress data pins' port buffer (for their hold at the fast corner), the
+# top still needed 2,213 hold-repair cells and flat setup fell to -40.1 ps on the ingress into
+# the lanes (run r30), so those ports keep the HB1xp67.
+set port_buffer_cells {{in*_tready} BUFx4_ASAP7_75t_L}
