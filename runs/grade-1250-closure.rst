@@ -33,7 +33,7 @@ r27 and r28:
 - Map: SIGNOFF PASS (r28, the map's layout since; recorded).
 - Changes: the lane's SRAM clock buffers two levels above the nearest leaf (``sram_feed_levels``); the routed hold repair aims at 12 ps, may take setup down to 0 and goes on while hold is under 10 ps.
 
-r29 (lane): the routed rounds ended at +0.22 ps setup and +1.9 ps hold in the flow, limited by ends that need both (the ``lkq_key`` outputs); the hold-repair cells fell to 1,934 (3.84%). Sign-off timing: setup +10.4 ps, hold -1.2 ps at FF (12 ends), -0.3 ps at SS (one end) and -0.6 ps at FF in the shift mode (four scan inputs). Three ways to mend the last ends were tried on this layout and not kept:
+r29 (lane): the routed rounds ended at +0.22 ps setup and +1.9 ps hold in the flow, limited by ends that need both (the ``lkq_key`` outputs); the hold-repair cells fell to 2,288 (4.51%). Sign-off timing: setup +10.4 ps, hold -1.2 ps at FF (12 ends), -0.3 ps at SS (one end) and -0.6 ps at FF in the shift mode (four scan inputs). Three ways to mend the last ends were tried on this layout and not kept:
 
 - a delay cell at every end under 12 ps (then 8 ps) of hold: 1,134 (860) cells, and setup fell to -9.5 ps;
 - the same for ends of paths from input ports under 10 ps: 1,008 cells, 6.37% hold repair, setup -1.4 ps in the flow, and the failing ends read 12 to 16 ps in the flow, above that threshold;

@@ -43,6 +43,20 @@ siit_lane,setup_slack_ns,0.021276
 siit_lane,synth_cells,37496
 siit_lane,timed_endpoints,49862
 siit_lane,wire_length_um,774989
+siit_lane_1250,bench_lane_mpps,415.74
+siit_lane_1250,bench_latency_cycles,15
+siit_lane_1250,cell_area_um2,8666.94
+siit_lane_1250,core_area_um2,27758
+siit_lane_1250,die_area_um2,28138.2
+siit_lane_1250,excepted_endpoints,0
+siit_lane_1250,exceptions,2
+siit_lane_1250,hold_slack_ns,-0.001155
+siit_lane_1250,period_ns,0.8
+siit_lane_1250,power_mw,89.3998
+siit_lane_1250,setup_slack_ns,0.01039
+siit_lane_1250,synth_cells,37470
+siit_lane_1250,timed_endpoints,49862
+siit_lane_1250,wire_length_um,781536
 siit_lane_b0,bench_lane_mpps,374.16
 siit_lane_b0,bench_latency_cycles,15
 siit_lane_b0,cell_area_um2,8697.55
