@@ -55,7 +55,8 @@ cell_gds = $(foreach vt,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.
 	$(if $(filter siit,$(1)),$(call block_gds,$(2)))
 
 # $(1) level, $(2) build folder, $(3) settings name, $(4) the targets' suffix: A0 calls it with
-# build, the level and nothing; a speed grade with its folder, its settings and its own suffix
+# build, the level and nothing; a speed grade with its folder, its settings and its own suffix.
+# $(5), if given, is the stage after routing that the final stage starts from (a hold ECO).
 define layout_rules
 $(2)/$(1)/floorplan.odb: $(2)/$(1)/synth.v.sha $$(call stamped,$$(LAYOUT_SDC_$(3)) flow/$(3)/setup.tcl \
 		flow/$(3)/floorplan.tcl $$(FLOW_COMMON) $$(FLOORPLAN_SCRIPTS)) $$(if $$(filter siit,$(1)),$$(call block_views,$(2)))
@@ -89,8 +90,8 @@ $(2)/$(1)/route.odb: $(2)/$(1)/grt.odb $$(call stamped,flow/common/route.tcl)
 $(2)/$(1)/final.v $(2)/$(1)/final.def $(2)/$(1)/final.spef: $(2)/$(1)/final.odb
 	@:
 
-$(2)/$(1)/final.odb: $(2)/$(1)/route.odb $$(call stamped,flow/common/final.tcl flow/common/report.tcl)
-	$$(call layout_run,$(1),final,CORNERS="$$(ROUTE_CORNERS)",$(2),$(3))
+$(2)/$(1)/final.odb: $(2)/$(1)/$(or $(5),route).odb $$(call stamped,flow/common/final.tcl flow/common/report.tcl)
+	$$(call layout_run,$(1),final,CORNERS="$$(ROUTE_CORNERS)" FINAL_FROM=$(or $(5),route),$(2),$(3))
 	@head -9 $(2)/$(1)/final.rpt
 
 # The macros have no layout of their own in the platform, so their cells stay empty

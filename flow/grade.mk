@@ -54,9 +54,54 @@ $(foreach level,$(LEVELS),$(eval $(call grade_synth_rules,$(level))))
 
 # LAYOUT AND VIEWS
 # The rules of A0's layout, in the grade's folder and with its settings; the targets carry the
-# grade's suffix (place-siit_lane_1250, final-siit_1250, views-siit_map_1250 and so on)
-$(foreach level,$(PARTITIONS) siit,$(eval $(call layout_rules,$(level),$(GRADE_DIR),$(level)_$(GRADE),_$(GRADE))))
+# grade's suffix (place-siit_lane_1250, final-siit_1250, views-siit_map_1250 and so on). A level
+# in HOLD_ECO_LEVELS finishes from its hold ECO (see below) instead of the routed stage.
+HOLD_ECO_LEVELS = siit_lane
+$(foreach level,$(PARTITIONS) siit,$(eval $(call layout_rules,$(level),$(GRADE_DIR),$(level)_$(GRADE),_$(GRADE),$(if $(filter $(level),$(HOLD_ECO_LEVELS)),eco))))
 $(foreach level,$(PARTITIONS) siit,$(eval $(call view_rules,$(level),$(GRADE_DIR),$(level)_$(GRADE),_$(GRADE))))
+
+# HOLD ECO AFTER ROUTING
+# Sign-off extracts the routed layout (its parasitics check alone, on the routed DEF); sessions
+# of one corner and one mode on that extraction list the ends under the level's hold margin and,
+# at the slow corner, those with little setup slack (flow/common/hold_ends.tcl); one stage then
+# buffers those ends on the routed database and routes only the nets that it split
+# (flow/common/hold_eco.tcl). Settings: flow/LEVEL_1250/hold_eco.tcl.
+# $(1) level
+eco_sessions = fast.func fast.shift slow.func
+define hold_eco_rules
+$(GRADE_DIR)/$(1)/eco_parasitics/parasitics/SS.spef: $(GRADE_DIR)/$(1)/route.odb signoff/$(1)_$(GRADE).toml
+	signoff run signoff/$(1)_$(GRADE).toml -D stage=route --only parasitics --out $(GRADE_DIR)/$(1)/eco_parasitics \
+		> $(GRADE_DIR)/$(1)/eco_parasitics.log 2>&1 || { tail -20 $(GRADE_DIR)/$(1)/eco_parasitics.log; exit 1; }
+	@grep -q '^PASS  parasitics' $(GRADE_DIR)/$(1)/eco_parasitics.log || { tail -20 $(GRADE_DIR)/$(1)/eco_parasitics.log; exit 1; }
+	@test -s $$@ && test -s $(GRADE_DIR)/$(1)/eco_parasitics/parasitics/FF.spef
+
+$(GRADE_DIR)/$(1)/eco_parasitics/parasitics/FF.spef: $(GRADE_DIR)/$(1)/eco_parasitics/parasitics/SS.spef
+	@:
+
+$(GRADE_DIR)/$(1)/eco_ends.%.tsv: $(GRADE_DIR)/$(1)/route.odb $(GRADE_DIR)/$(1)/eco_parasitics/parasitics/SS.spef \
+		$$(call stamped,flow/common/hold_ends.tcl flow/$(1)_$(GRADE)/hold_eco.tcl constraints/$(1).shift.sdc)
+	$$(call layout_env,$(1),$(GRADE_DIR),$(1)_$(GRADE)) ECO_FROM=route ECO_ENDS=$$@ \
+		CORNERS=$$(word 1,$$(subst ., ,$$*)) ECO_MODE=$$(word 2,$$(subst ., ,$$*)) \
+		ECO_SPEF=$(GRADE_DIR)/$(1)/eco_parasitics/parasitics/$$(if $$(filter slow.%,$$*),SS,FF).spef \
+		$$(if $$(filter %.shift,$$*),SDC_FILE=constraints/$(1).shift.sdc) $$(layout_pin) \
+		$$(PNR) -threads $$(LAYOUT_THREADS) -no_splash -exit flow/common/hold_ends.tcl \
+		> $(GRADE_DIR)/$(1)/eco_ends.$$*.log 2>&1 || { tail -20 $(GRADE_DIR)/$(1)/eco_ends.$$*.log; exit 1; }
+	@tail -n 1 $(GRADE_DIR)/$(1)/eco_ends.$$*.log
+
+$(GRADE_DIR)/$(1)/eco.v $(GRADE_DIR)/$(1)/eco.def: $(GRADE_DIR)/$(1)/eco.odb
+	@:
+
+$(GRADE_DIR)/$(1)/eco.odb: $(GRADE_DIR)/$(1)/route.odb $$(foreach session,$$(eco_sessions),$(GRADE_DIR)/$(1)/eco_ends.$$(session).tsv) \
+		$$(call stamped,flow/common/hold_eco.tcl flow/$(1)_$(GRADE)/hold_eco.tcl)
+	$$(call layout_run,$(1),hold_eco,CORNERS=fast ECO_FROM=route \
+		ECO_ENDS_FILES="$$(foreach session,$$(eco_sessions),$(GRADE_DIR)/$(1)/eco_ends.$$(session).tsv)",$(GRADE_DIR),$(1)_$(GRADE))
+	@grep '^hold ECO: [0-9]* buffers' $(GRADE_DIR)/$(1)/hold_eco.log
+
+eco-$(1)_$(GRADE): $(GRADE_DIR)/$(1)/eco.odb
+
+.PHONY: eco-$(1)_$(GRADE)
+endef
+$(foreach level,$(HOLD_ECO_LEVELS),$(eval $(call hold_eco_rules,$(level))))
 
 # Every level placed: the trial at 800 ps
 place-$(GRADE): $(foreach level,$(PARTITIONS) siit,place-$(level)_$(GRADE))

@@ -11,6 +11,8 @@ whole layout from its own synthesis. Its files are derived from the 1.125 GHz on
   allowances) includes the grade's locked limits, names the grade's design description, files,
   functional constraints and partition views, and lets the partitions' scan pins take the whole
   period in the functional mode, as the top's locked limits do for its scan ports;
+- the layout's DEF is named by the stage, a setting that is final unless the hold ECO after
+  routing asks sign-off for the extraction of the routed layout;
 - the design description (from B0's, whose bench runs with the B0 revision setting) names the
   grade's RTL tree, an 800 ps clock and the grade's layout settings and constraints.
 
@@ -61,7 +63,11 @@ def convert_toml(text: str, level: str, source: str) -> str:
             count["design"] += 1
         match = re.match(r'^(synth|def|gds) = "build/(\w+)/(\S+)"$', line)
         if match and match.group(2) == level:
-            line = f'{match.group(1)} = "{GRADE_DIR}/{match.group(2)}/{match.group(3)}"'
+            name = match.group(3)
+            # The layout's stage is a setting, so that the hold ECO can extract the routed one
+            if match.group(1) == "def" and name == "final.def":
+                name = "$stage.def"
+            line = f'{match.group(1)} = "{GRADE_DIR}/{match.group(2)}/{name}"'
             count["files"] += 1
         if line == f'sdc = ["constraints/{level}.func.sdc"]':
             line = f'sdc = ["constraints/{level}_{GRADE}.func.sdc"]'
@@ -89,6 +95,10 @@ def convert_toml(text: str, level: str, source: str) -> str:
         fail(f"{source}: found {count}, expected {expected}")
     if "[frozen]" in text:
         fail(f"{source} has a [frozen] section")
+    if "[vars]" in text:
+        fail(f"{source} has a [vars] section")
+    out.extend(["", "# The layout stage that def names: final for sign-off; the hold ECO after routing extracts",
+                "# the routed layout with -D stage=route (flow/grade.mk).", "[vars]", 'stage = "final"'])
     return "\n".join(out).rstrip("\n") + "\n"
 
 

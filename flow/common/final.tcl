@@ -1,4 +1,5 @@
-set ::env(FROM_STAGE) route
+# A level with a hold ECO after routing finishes from that stage (FINAL_FROM)
+set ::env(FROM_STAGE) [expr {[info exists ::env(FINAL_FROM)] ? $::env(FINAL_FROM) : "route"}]
 source $::env(FLOW_DIR)/common/open.tcl
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)

@@ -1,0 +1,148 @@
+# HOLD ECO ON THE ROUTED DATABASE
+# The flow times its routed repair with two corners loaded and its own extraction. Against
+# sign-off's, which times one corner a session on its own extraction, that read the grade lane's
+# ingress and scan ends up to 13 ps better, and sign-off found them 1.2 ps short. This stage
+# takes the ends that hold_ends.tcl found under the hold margin in sessions of one corner and one
+# mode on sign-off's extraction, and puts one buffer (eco_hold_cell) before each end whose setup
+# slack at the slow corner has room for it. Only the new cells are legalized, and only the nets
+# that they split are routed again. Writes the eco stage.
+set flow_dir $::env(FLOW_DIR)
+source $flow_dir/$::env(LEVEL)/setup.tcl
+source $flow_dir/common/procs.tcl
+source $flow_dir/common/checks.tcl
+source $flow_dir/common/load.tcl
+source $flow_dir/$::env(LEVEL)/hold_eco.tcl
+
+read_db $::env(BUILD_DIR)/$::env(ECO_FROM).odb
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+
+if {![info exists eco_hold_cell] || ![info exists eco_setup_guard]} {
+  error "hold_eco: the level sets no eco_hold_cell or eco_setup_guard"
+}
+set setup_guard_ps $eco_setup_guard
+
+# ENDS
+# The worst hold slack of each end over the sessions, and its setup slack at the slow corner
+set hold_slack {}
+set setup_slack {}
+set sessions {}
+foreach file $::env(ECO_ENDS_FILES) {
+  set channel [open $file]
+  set lines [split [string trim [read $channel]] \n]
+  close $channel
+  if {[llength $lines] < 2 || ![string match "# kind*" [lindex $lines 0]]
+      || ![regexp {^# session\t(.+)$} [lindex $lines 1] -> session]} {
+    error "hold_eco: $file is no list of ends"
+  }
+  dict set sessions $session 1
+  foreach line [lrange $lines 2 end] {
+    if {[llength [split $line \t]] != 4} {
+      error "hold_eco: unread line in $file: $line"
+    }
+    lassign [split $line \t] kind pin slack line_session
+    if {![string is double -strict $slack] || $line_session ne $session} {
+      error "hold_eco: unread line in $file: $line"
+    }
+    set table [expr {$kind eq "hold" ? "hold_slack" : "setup_slack"}]
+    if {$kind ni {hold setup}} {
+      error "hold_eco: unknown kind $kind in $file"
+    }
+    if {![dict exists [set $table] $pin] || $slack < [dict get [set $table] $pin]} {
+      dict set $table $pin $slack
+    }
+  }
+}
+if {![dict exists $sessions "slow func"]} {
+  error "hold_eco: no session at the slow corner gives the setup slack"
+}
+puts "hold ECO: [dict size $hold_slack] ends under the margin in sessions [dict keys $sessions]"
+
+# EDITS
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
+set_global_routing_layer_adjustment $min_layer-$max_layer $route_adjustment
+global_route -start_incremental
+
+set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+set index 900000
+set inserted {}
+set touched {}
+set skipped 0
+foreach pin [lsort [dict keys $hold_slack]] {
+  set slack [dict get $hold_slack $pin]
+  if {[dict exists $setup_slack $pin] && [dict get $setup_slack $pin] < $setup_guard_ps} {
+    puts [format "hold ECO: %s left at %.2f ps, since its setup slack is %.2f ps" $pin $slack [dict get $setup_slack $pin]]
+    incr skipped
+    continue
+  }
+  set sta_pin [get_pins [string map {[ \\[ ] \\]} $pin]]
+  if {[llength $sta_pin] != 1} {
+    error "hold_eco: no single pin $pin"
+  }
+  set iterm [sta::sta_to_db_pin $sta_pin]
+  set net [$iterm getNet]
+  lappend touched [$net getName]
+  set box [[$iterm getInst] getBBox]
+  set location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+  set buffer [insert_buffer -buffer_cell $eco_hold_cell -load_pins $sta_pin -location $location \
+    -buffer_name hold$index -net_name hold_net_$index]
+  set inst [sta::sta_to_db_inst $buffer]
+  if {[$inst getName] ne "hold$index"} {
+    $inst rename hold$index
+  }
+  lappend inserted $inst
+  lappend touched [[[$inst findITerm A] getNet] getName] [[[$inst findITerm Y] getNet] getName]
+  puts [format "hold ECO: %s at %.2f ps gets hold%d" $pin $slack $index]
+  incr index
+}
+puts "hold ECO: [llength $inserted] buffers, $skipped ends left for setup"
+
+# Only the new cells move: the others are locked while the placer legalizes
+set unlocked {}
+foreach inst [[block] getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $inserted} {
+    $inst setPlacementStatus LOCKED
+    lappend unlocked $inst
+  }
+}
+detailed_placement
+foreach inst $unlocked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+foreach name [lsort -unique $touched] {
+  set net [[block] findNet $name]
+  if {$net eq "NULL"} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+global_route -end_incremental
+set route_args [list -bottom_routing_layer $min_layer -top_routing_layer $max_layer -verbose 1]
+detailed_route -output_drc $::env(BUILD_DIR)/eco_drc.rpt {*}$route_args
+
+# Nets that the router still reports lose their wires and are routed again, twice at most
+for {set round 1} {$round <= 2} {incr round} {
+  set names {}
+  set channel [open $::env(BUILD_DIR)/eco_drc.rpt]
+  foreach line [split [read $channel] \n] {
+    if {![string match *srcs:* $line]} continue
+    foreach source [regexp -all -inline {net:\S+} $line] {
+      set name [string range $source 4 end]
+      if {$name ni {VDD VSS} && $name ni $names} { lappend names $name }
+    }
+  }
+  close $channel
+  puts "ECO route repair round $round: [llength $names] nets"
+  if {![llength $names]} break
+  global_route -start_incremental
+  foreach name $names {
+    set net [[block] findNet $name]
+    if {$net eq "NULL"} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $::env(BUILD_DIR)/eco_drc.rpt {*}$route_args
+}
+write_stage eco
