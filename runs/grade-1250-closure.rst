@@ -42,3 +42,43 @@ r29 (lane): the routed rounds ended at +0.22 ps setup and +1.9 ps hold in the fl
 r30 is the layout of the grade at the commit that carries this record: the lane
 as in r29, the map as in r28, and the top built against them. Its figures and
 sign-off verdicts are in the README and below.
+
+r32 (lane, commit d38417b): a hold ECO after routing
+----------------------------------------------------
+
+Probes on the r30 lane, each a session of the place-and-route tool on the
+routed database, took the 13 to 16 ps between the flow's reading of
+``in_tdata[44]`` to ``u_ingress.west_data[44]`` and sign-off's (-1.2 ps at FF)
+apart:
+
+- both corners loaded, constraints read before the parasitics, as in the routed rounds: 12 to 16 ps;
+- the fast corner alone, constraints before the parasitics: +4.9 ps; the port budgets' reference register, chosen by its clock arrival when the constraints are read, was chosen on estimated wires;
+- the fast corner alone, parasitics first: +2.2 ps; the reference then stood 1.9 ps and the capturing register 3.5 ps earlier than in sign-off's report;
+- the same on sign-off's own extraction of the layout (its ``parasitics`` check alone): -1.46 ps, against sign-off's -1.2 ps. The two extractions differ; Liberty's clock-gate conditions, which sign-off's copy of the libraries drops, changed nothing here.
+
+So a last stage now runs after routing on levels that ask for it (the lane
+alone): sign-off extracts the routed DEF; three sessions of one corner and one
+mode (fast ``func``, fast ``shift``, slow ``func``) on that extraction list
+the ends under 1 ps of hold, and at the slow corner the ends under 30 ps of
+setup; one BUFx2 goes before each hold end that keeps 30 ps of setup, only the
+new cells are legalized, and only the nets that they split are routed again
+(``flow/common/hold_ends.tcl``, ``flow/common/hold_eco.tcl``, settings in
+``flow/siit_lane_1250/hold_eco.tcl``). On the r30 lane it found 141 ends in
+``func`` at FF, 36 in ``shift`` and 2 at SS, 143 in all, none of them short
+of setup, and put a buffer before each (named ``holdN``, so the targets check
+counts them as hold repair). The router left no violation.
+
+Sign-off's timing checks on the result (``--only timing``): setup +10.4 ps as
+before, hold +0.5 ps at FF and +1.5 ps at SS in both modes; the ``slack``
+check failed only because the pending row of the hold misses now covered
+nothing, and the row was taken out. The final netlists of lane and map are
+equivalent to their synthesis (``make equiv-siit_lane_1250
+equiv-siit_map_1250``, exit 0). Two bad inputs were each seen to stop the
+stage: a list of ends with a slack that is no number, and lists without the
+slow corner's session.
+
+The stage changed ``final.tcl``, which now starts from the stage that the
+level names; A0 and B0 rebuilt after it gave DEF, GDS and views byte for byte
+equal to release 1.0's. Rebuilt once more after a change of the lists' header,
+the lane's ECO DEF, final DEF, GDS and fast view were the same again.
+
