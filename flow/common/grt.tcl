@@ -117,6 +117,7 @@ proc buffer_slow_round {buffer_cell first} {
 
 # TIMING REPAIR ON ROUTED ESTIMATES
 estimate_parasitics -global_routing
+reread_constraints_on_wires
 report_worst_slack -max
 report_worst_slack -min
 if {![info exists route_repair_design]} {

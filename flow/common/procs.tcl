@@ -287,3 +287,17 @@ proc gate_branch_vt {patterns vt} {
   puts "gate branch vt: $swapped buffers made $vt"
 }
 
+# PORT BUDGETS ON THE PRESENT WIRES
+# The constraints count the port budgets from a reference register whose clock arrival is
+# nearest the mean, chosen when they are read; read before the wires of a stage are estimated or
+# extracted, the choice follows the earlier wires. A level that sets
+# reread_constraints_on_wires reads them again once the stage's parasitics are in, as sign-off
+# does (parasitics first). At the grade's top, chosen before global routing, the reference put
+# 804 ends under 0 ps of hold at the fast corner, and 332 once chosen again (run r35).
+proc reread_constraints_on_wires {} {
+  if {![info exists ::reread_constraints_on_wires] || !$::reread_constraints_on_wires} return
+  read_constraints $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+  puts "constraints read again on the present wires"
+}
+

@@ -59,6 +59,7 @@ proc extracted_timing {} {
   extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
   write_spef $::env(BUILD_DIR)/route.spef
   read_spef $::env(BUILD_DIR)/route.spef
+  reread_constraints_on_wires
   report_worst_slack -max
   report_worst_slack -min
 }

@@ -11,3 +11,9 @@ source $flow_dir/siit/setup.tcl
 # top still needed 2,213 hold-repair cells and flat setup fell to -40.1 ps on the ingress into
 # the lanes (run r30), so those ports keep the HB1xp67.
 set port_buffer_cells {{in*_tready} BUFx4_ASAP7_75t_L}
+
+# PORT BUDGETS ON THE PRESENT WIRES
+# Global routing moved the clock arrivals that the constraints had chosen their reference
+# register by: 804 ends under 0 ps of hold at the fast corner, 1,927 hold-repair cells (9.03%),
+# and out3_tready 6.6 ps short of setup at sign-off (run r35). Read again on each stage's wires.
+set reread_constraints_on_wires 1
