@@ -1,7 +1,7 @@
 The 1.25 GHz speed grade: full layout and sign-off
 ==================================================
 
-Runs r25 to r30 built every level of the grade from its synthesis at 800 ps to
+Runs r25 to r30, r32, r33, r35 and r37 built every level of the grade from its synthesis at 800 ps to
 GDS and views (``make layouts-1250 views-siit_1250``), on the floorplans of the
 1.125 GHz revisions, and ran the sign-off command on them, one whole run at a
 time (``--only timing`` runs with their own ``--out`` beside them). The grade's
@@ -39,9 +39,8 @@ r29 (lane): the routed rounds ended at +0.22 ps setup and +1.9 ps hold in the fl
 - the same for ends of paths from input ports under 10 ps: 1,008 cells, 6.37% hold repair, setup -1.4 ps in the flow, and the failing ends read 12 to 16 ps in the flow, above that threshold;
 - the delay cells and input buffers of port paths under 20 ps made RVT where the end kept 25 ps of setup: 1,532 cells, and setup fell to -40.8 ps, since RVT at 0.63 V is far slower than that margin allowed.
 
-r30 is the layout of the grade at the commit that carries this record: the lane
-as in r29, the map as in r28, and the top built against them. Its figures and
-sign-off verdicts are in the README and below.
+r30 was the layout of the grade at commit a16208f: the lane as in r29, the
+map as in r28, and the top built against them.
 
 r32 (lane, commit d38417b): a hold ECO after routing
 ----------------------------------------------------
@@ -81,4 +80,80 @@ The stage changed ``final.tcl``, which now starts from the stage that the
 level names; A0 and B0 rebuilt after it gave DEF, GDS and views byte for byte
 equal to release 1.0's. Rebuilt once more after a change of the lists' header,
 the lane's ECO DEF, final DEF, GDS and fast view were the same again.
+
+r33 (top, whole sign-off on the r30 partitions, commit a16208f's layout)
+------------------------------------------------------------------------
+
+The first whole sign-off run of the grade's top, on the layout built against
+the r30 lane and the r28 map: 28 checks passed (setup +16.6 ps, hold +1.4 ps,
+IR, DRC, LVS, power 431.4 mW), and ``levels`` failed only because the lane's
+own report (r30) said FAIL. Its figures were recorded (63 min).
+
+r35 (top, rebuilt on the ECO'd lane, commit f70386a)
+----------------------------------------------------
+
+Built again from the committed files on the r32 lane, the top came out
+otherwise than in r31: 1,951 hold-repair cells (9.03%, own targets check FAIL),
+1,131 of them before the lanes' ``in_tdata`` pins, and sign-off's timing
+checks found ``out3_tready`` to ``u_lane3/out_tready`` 6.6 ps short of setup at
+SS, behind one of those cells. The lanes' new fast views were not the cause:
+against views of the same lane without the ECO, no input's hold requirement
+rose, and 144 fell (``in_tdata[44]`` from 102 to 90 ps). A top built at eight
+threads instead of four gave the same 1,951 cells.
+
+The cause was where the global-route stage chose the port budgets' reference
+register: the constraints are read before global routing, and the register
+whose clock arrival is nearest the mean is then chosen on wires that global
+routing changes. A session on the top's clock-tree database, after global
+routing, read 804 ends under 0 ps of hold at the fast corner with the
+reference chosen before routing, and 332 with the constraints read again on
+the routed estimates. The grade top now reads them again after each stage's
+parasitics (``reread_constraints_on_wires``, commit 507b1df): built in a
+scratch folder on the same partitions it needed 1,029 hold-repair cells
+(4.98%), with setup +17.6 ps and hold +5.2 ps in the flow's last routed round.
+A0, B0 and the grade's partitions do not set it.
+
+r37 (every level, commit 507b1df)
+---------------------------------
+
+The layouts of commit 507b1df, built with four threads a run (``make -j3
+layouts layouts-b0 layouts-1250 views-siit_1250``): A0 and B0 came out byte for
+byte as in release 1.0 once more (DEF, GDS and partition views), the grade's
+lane and map as in r32 and r28, and the top as in the scratch build of r35.
+
+- Sign-off's timing checks on the top (``--only timing``): all pass, setup +12.8 ps (``core_rst_n`` into the APB side's reset synchronizer, bounded to 700 ps), hold +7.0 ps at FF, in both modes.
+- Own checks (``make -k own-checks-1250``): targets pass at every level (lane: utilization 45.25%, SLVT 16.87%, hold-repair cells 2,431 or 4.78%, spares 4.03%; map: 51.70%, 22.02%, 922 or 3.55%, 3.83%; top: SLVT 3.55%, 1,029 or 4.98%, spares 3.89%, every channel at most 7.56 um); scan shift of all 80 chains and the four-state run pass.
+- Totals: FAIL at the top alone, 20,645 placed cells against its plan of 20,554 (+0.4%); the lane (50,902, -1.3%), the map (25,968, -2.0%) and the sum (250,221 against 253,384) pass. Open, in ``signoff/pending``.
+- Flat timing: FAIL, setup -1.2 ps at the slow corner in ``func`` on ``core_rst_n`` to ``u_core_reset_apb_sync.stage1``, the one path under 0; hold +5.7 ps. The flat run counts the port's budget from the mean arrival of all registers of top and partitions (632.5 ps at SS), sign-off's top run from its own (617.7 ps). Every path between partitions and top passes: the worst, ``in3_tdata`` into lane 3, +17.7 ps. Open, in ``signoff/pending``; it was found after the release run r36 had started on this commit, so the layout was not changed.
+- Equivalence of the final netlists with their synthesis (``make equiv-siit_lane_1250 equiv-siit_map_1250 equiv-siit_1250``): proved at every level (exit 0).
+
+Worst setup path of each class on the final layouts (``make classes-1250
+CLASS_STAGE=final``, the router's session at the slow corner on the flow's
+own extraction, constraints read after the parasitics). The figures are the
+router's, not sign-off's: on the lane, even on sign-off's extraction, the
+router's slow-corner session read the worst setup path 18 ps below sign-off
+(-7.6 against +10.4 ps, r32), so a class under 0 here is not a miss at sign-off, whose
+worst setup paths are +10.4 ps (lane), +14.7 ps (map) and +12.8 ps (top).
+
+==============  ===================  ===========================  ==========================
+level           class                trial (r24, placed)          end (r37, routed)
+==============  ===================  ===========================  ==========================
+siit_lane       ingress ports        +141.2                       +16.3 (in_tdata[88])
+siit_lane       lookup requests      +17.3                        -2.5 (lkq_key[0])
+siit_lane       lookup responses     +20.3                        +14.4
+siit_lane       SRAM read            +88.1                        +13.8 (payload read data)
+siit_lane       rotator slices       +88.8                        +13.8
+siit_lane       residue loop         +199.4                       +219.8
+siit_lane       residue fan-out      +122.2                       +112.2
+siit_lane       whole level          +17.3                        -14.3 (evt_out_pkt)
+siit_map        lookup requests      +86.2                        +20.8
+siit_map        lookup responses     +37.6                        -8.3 (lkr23_addr[198])
+siit_map        bank compare         +233.0                       +212.4
+siit_map        SRAM read            +451.1                       +437.7
+siit_map        whole level          +26.4                        -8.3
+siit            ingress ports        +116.4                       +45.2
+siit            egress ports         +180.8                       +86.4
+siit            channel in / out     +115.6 / +115.6              +94.7 / +103.5
+siit            whole level          +47.9                        +17.4
+==============  ===================  ===========================  ==========================
 

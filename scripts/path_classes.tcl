@@ -6,13 +6,6 @@
 # points match nothing, or that has no constrained path, fails the run.
 source $::env(FLOW_DIR)/common/open.tcl
 
-# Once the tree stands, the constraints are read again so that port budgets count from the
-# registers' mean clock arrival, as the flow and sign-off count them
-if {$::env(FROM_STAGE) in {cts grt route final}} {
-  set ::clock_tree_built 1
-  read_constraints $::env(SDC_FILE)
-  set_propagated_clock [all_clocks]
-}
 if {[info exists ::env(CLASS_SPEF)] && $::env(CLASS_SPEF) ne ""} {
   read_spef $::env(CLASS_SPEF)
   set parasitics extracted
@@ -22,6 +15,14 @@ if {[info exists ::env(CLASS_SPEF)] && $::env(CLASS_SPEF) ne ""} {
 } else {
   estimate_parasitics -placement
   set parasitics placement
+}
+# Once the tree stands, the constraints are read again, after the parasitics, so that port
+# budgets count from the registers' mean clock arrival on these wires, as sign-off counts them
+# (read before the extracted parasitics, the lane's worst output port read 5.3 ps worse, run r37)
+if {$::env(FROM_STAGE) in {cts grt route final}} {
+  set ::clock_tree_built 1
+  read_constraints $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
 }
 
 # POINTS
