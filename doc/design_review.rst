@@ -104,7 +104,7 @@ say how each test or run came out.
    * - G1
      - At the top the ``"*"`` budget of the functional mode held ``scan_in``, ``scan_out`` and ``scan_en`` to the 400 and 355 ps stream budgets. The released top's worst path is ``scan_in[61]`` into lane 3, +32.7 ps at 888.9 ps and so about -56 ps at 800 ps, on a path that only shifts, at 100 MHz.
      - high
-     - The grade's top limits give the scan ports an entry of their own in the functional mode, ahead of ``"*"``, that binds nothing; they are timed in the shift mode at 5 ns. The grade's constraints give the scan ports 0 ps outside in the functional mode at the top and in both partitions, where the 1.125 GHz revisions spent 600 ps, with the reason written beside them; the partitions' sign-off configurations carry the matching ``scan_*`` entry.
+     - The grade's top limits give the scan ports an entry of their own in the functional mode, ahead of ``"*"``, that binds nothing; they are timed in the shift mode at 5 ns. The grade's constraints give the scan ports a nominal 50 ps outside in the functional mode at the top and in both partitions (sign-off's ``sdc`` check refused 0 ps, run r25), where the 1.125 GHz revisions spent 600 ps, with the reason written beside them; the partitions' sign-off configurations carry the matching ``scan_*`` entry.
      - The sign-off ``sdc`` and ``slack`` checks of every level of the grade in both modes; the grade's flat timing in both modes.
    * - G2
      - The testbench is fixed for the grade, and it asserts cycle counts after reset (``in_tready``, ``out_tvalid``) and of the table clear. A register stage added on the reset or table path would fail those runs with no way to mend the bench, and a mutant that survives in retimed logic could get no new test.

@@ -62,3 +62,8 @@ r23,2026-12-24,3ce8053,siit,release run (PASS),32.7,0,1.8,,0,2465,20684,release-
 r23,2026-12-24,3ce8053,siit_lane_b0,release run (PASS),21.3,0,3.6,,0,8698,50693,release-1.0.rst
 r23,2026-12-24,3ce8053,siit_map_b0,release run (PASS),57.2,0,2.9,,0,4095,24501,release-1.0.rst
 r23,2026-12-24,3ce8053,siit_b0,release run (PASS),32.7,0,1.8,,0,2465,20684,release-1.0.rst
+r32,2026-12-24,d38417b,siit_lane_1250,hold ECO after routing; sign-off timing checks,10.4,0,0.5,,0,8756,50902,grade-1250-closure.rst
+r33,2026-12-24,a16208f,siit_1250,whole sign-off (FAIL: levels),16.6,0,1.4,,0,2430,,grade-1250-closure.rst
+r35,2026-12-24,f70386a,siit_1250,rebuilt on the ECO'd lane; sign-off timing checks (FAIL),-6.6,,,,,,21600,grade-1250-closure.rst
+r37,2026-12-24,507b1df,siit_1250,sign-off timing checks,12.8,0,7.0,,,2687,20645,grade-1250-closure.rst
+r37,2026-12-24,507b1df,flat_1250,flat timing of the grade (FAIL),-1.2,-1.2,5.7,,,,250221,grade-1250-closure.rst
