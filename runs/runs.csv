@@ -67,3 +67,11 @@ r33,2026-12-24,a16208f,siit_1250,whole sign-off (FAIL: levels),16.6,0,1.4,,0,243
 r35,2026-12-24,f70386a,siit_1250,rebuilt on the ECO'd lane; sign-off timing checks (FAIL),-6.6,,,,,,21600,grade-1250-closure.rst
 r37,2026-12-24,507b1df,siit_1250,sign-off timing checks,12.8,0,7.0,,,2687,20645,grade-1250-closure.rst
 r37,2026-12-24,507b1df,flat_1250,flat timing of the grade (FAIL),-1.2,-1.2,5.7,,,,250221,grade-1250-closure.rst
+r36,2026-12-24,507b1df,siit_lane,release run from a fresh clone (PASS),21.3,0,3.6,,0,8698,50693,release-1.1.rst
+r36,2026-12-24,507b1df,siit_map,release run from a fresh clone (PASS),58.0,0,3.1,,0,4095,24501,release-1.1.rst
+r36,2026-12-24,507b1df,siit,release run from a fresh clone (PASS),32.7,0,1.8,,0,2465,20684,release-1.1.rst
+r36,2026-12-24,507b1df,siit_lane_1250,release run from a fresh clone (PASS),10.4,0,0.5,,0,8756,50902,release-1.1.rst
+r36,2026-12-24,507b1df,siit_map_1250,release run from a fresh clone (PASS),14.7,0,5.7,,0,4294,25968,release-1.1.rst
+r36,2026-12-24,507b1df,siit_1250,release run from a fresh clone (PASS),12.8,0,4.4,,0,2687,20645,release-1.1.rst
+r36,2026-12-24,507b1df,siit_lane_b0,release run from a fresh clone (PASS),21.3,0,3.6,,0,8698,50693,release-1.1.rst
+r36,2026-12-24,507b1df,siit_map_b0,release run from a fresh clone (PASS),57.2,0,2.9,,0,4095,24501,release-1.1.rst
