@@ -19,7 +19,7 @@ for run r37, whose A0 and B0 DEF, GDS and views equal release 1.0's.
 
 Make then ran the release runs one level at a time, A0 first. A whole top run
 took about 55 minutes (most of it the DRC deck and LVS), so the nine runs in
-make's order would have ended after this session's time. Once A0's top had its
+make's order would have ended later than the run could go on. Once A0's top had its
 verdict (17:53:30), that make was stopped before B0's lane had done more than
 start, and the remaining targets ran one at a time in the same clone, the
 grade's first::
@@ -69,7 +69,7 @@ The figures equal those of run r37 in the project's folder, on the same layouts.
 Not run or not done
 -------------------
 
-- B0's top had no release run in r36: the loop was stopped before it, since a whole top run takes about 55 minutes and the session's time was out. B0's layouts in r36 equal release 1.0's byte for byte (DEF, GDS and views, and ``make top-unchanged-b0`` and the GDS comparison pass in the same clone), and release 1.0's run r23 passed the B0 top with ``--release``; that is not a release run of this commit. The release is therefore not tagged ``v1.1``.
+- B0's top had no release run in r36: the loop was stopped before it, since a whole top run takes about 55 minutes and the run had to end. B0's layouts in r36 equal release 1.0's byte for byte (DEF, GDS and views, and ``make top-unchanged-b0`` and the GDS comparison pass in the same clone), and release 1.0's run r23 passed the B0 top with ``--release``; that is not a release run of this commit. The release is therefore not tagged ``v1.1``.
 - The first make of r36 was stopped after A0's top, so ``make signoff`` did not run to its end as one command, and its exit status is that of the stop; the grade's three targets each exited 0.
 - ``make handoff`` ran in the clone for A0 and the grade (``handoff-A0-LEVEL``, ``handoff-1250-LEVEL``); B0's needs B0's release runs.
 - Between commit 507b1df and the commit that carries this record only documents, run records, the run table, the pending list's own-check rows and the class report's script changed; none is read by the layouts. The release runs read the pending list of 507b1df, which held only the A0 lane's own-check row; the two rows of the grade's own checks came after.
