@@ -10,7 +10,11 @@ source $flow_dir/siit/setup.tcl
 # With an HB3xp67 as the ingress data pins' port buffer (for their hold at the fast corner), the
 # top still needed 2,213 hold-repair cells and flat setup fell to -40.1 ps on the ingress into
 # the lanes (run r30), so those ports keep the HB1xp67.
-set port_buffer_cells {{in*_tready} BUFx4_ASAP7_75t_L}
+#
+# The reset pins' buffers are kept from repair as well, and the HB1xp67 on core_rst_n took 27.3 ps
+# of the 67.5 ps that its 700 ps bound leaves after the mean clock arrival in flat timing, which
+# read -1.2 ps into u_core_reset_apb_sync.stage1 (run r37). They get an LVT BUFx4 too.
+set port_buffer_cells {{in*_tready core_rst_n apb_presetn} BUFx4_ASAP7_75t_L}
 
 # PORT BUDGETS ON THE PRESENT WIRES
 # Global routing moved the clock arrivals that the constraints had chosen their reference
