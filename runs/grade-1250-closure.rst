@@ -157,3 +157,28 @@ siit            channel in / out     +115.6 / +115.6              +94.7 / +103.5
 siit            whole level          +47.9                        +17.4
 ==============  ===================  ===========================  ==========================
 
+
+r39 (top, the reset pins' port buffers, commit 6eeb4cd)
+-------------------------------------------------------
+
+Run r37's one flat-timing miss was ``core_rst_n`` into
+``u_core_reset_apb_sync.stage1``: its 700 ps bound, counted from the mean
+clock arrival (632.5 ps in the flat run), left 67.5 ps for the pin, and the
+port buffer, an HB1xp67 delay cell (27.3 ps), with a BUFx3 after it (20.2 ps)
+took 47.5 ps of it. Port buffers are kept from later repairs, so the flow
+could not size that one. The grade top now gives both reset pins an LVT
+BUFx4 as port buffer (``port_buffer_cells`` in the grade top's settings, as
+for the ``in<n>_tready`` outputs). The top was built again from global
+placement in the project's folder, four threads, on the r37 partitions; A0,
+B0 and the grade's partitions do not read the setting.
+
+- The reset path: one BUFx4 of 29.1 ps, no other cell; the router's slow-corner slack on it rose from +24.6 to +52.4 ps.
+- The rest of the top came out otherwise too: the global-route stage's hold repair inserted 565 cells (576 in r37), and the last round on extracted wires 6 (443 in r37, when the constraints read again there moved the port budgets' reference register). Hold-repair cells 578, 2.90% (was 1,029, 4.98%); placed cells 19,962 (was 20,645); SLVT 5.73%.
+- Sign-off's timing checks on the top (``signoff run signoff/siit_1250.toml --only timing`` with its own ``--out``, 573 s): all pass, setup +24.6 ps at SS (was +12.8), hold +3.6 ps at FF (was +4.4), in both modes.
+- Own checks: targets pass (channels as before, spares 3.95%, every cell within 22.0 um of a cluster); totals PASS at every level (top 19,962 against its plan of 20,554, sum 249,538 against 253,384); flat timing PASS in both modes at both corners (setup +11.7 ps, on ``in1_tdata`` into lane 1, hold +5.3 ps at FF; the reset path +39.4 ps; mean arrival of all registers 609.6 ps at SS); equivalence of the top's final netlist with its synthesis proved (exit 0); scan shift of 16, 8 and 80 chains and the four-state run pass.
+- Worst path of each class at the top (``make classes-siit_1250 CLASS_STAGE=final``, router's figures): ingress ports +53.4, egress ports +98.1, channel in / out +128.1 / +120.2, whole level +25.2 ps (was +45.2, +86.4, +94.7 / +103.5, +17.4 in r37).
+
+Not run on this layout: the rest of a whole sign-off run of the top (DRC,
+LVS, IR drop, power and the other checks), which has to wait for the release
+run that holds the machine. The change came after the commit of release
+1.1's run, so release 1.1 carries the top of run r37.

@@ -75,3 +75,4 @@ r36,2026-12-24,507b1df,siit_map_1250,release run from a fresh clone (PASS),14.7,
 r36,2026-12-24,507b1df,siit_1250,release run from a fresh clone (PASS),12.8,0,4.4,,0,2687,20645,release-1.1.rst
 r36,2026-12-24,507b1df,siit_lane_b0,release run from a fresh clone (PASS),21.3,0,3.6,,0,8698,50693,release-1.1.rst
 r36,2026-12-24,507b1df,siit_map_b0,release run from a fresh clone (PASS),57.2,0,2.9,,0,4095,24501,release-1.1.rst
+r39,2026-12-24,6eeb4cd,siit_1250,final (sign-off timing checks only),24.6,0,3.6,,,2648,19962,grade-1250-closure.rst
