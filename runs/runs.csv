@@ -76,3 +76,12 @@ r36,2026-12-24,507b1df,siit_1250,release run from a fresh clone (PASS),12.8,0,4.
 r36,2026-12-24,507b1df,siit_lane_b0,release run from a fresh clone (PASS),21.3,0,3.6,,0,8698,50693,release-1.1.rst
 r36,2026-12-24,507b1df,siit_map_b0,release run from a fresh clone (PASS),57.2,0,2.9,,0,4095,24501,release-1.1.rst
 r39,2026-12-24,6eeb4cd,siit_1250,final (sign-off timing checks only),24.6,0,3.6,,,2648,19962,grade-1250-closure.rst
+r38,2026-12-24,411e202,siit_lane,release run from a fresh clone (PASS),21.3,0,3.6,,0,,50693,release-1.1.rst
+r38,2026-12-24,411e202,siit_map,release run from a fresh clone (PASS),58.0,0,3.1,,0,,24501,release-1.1.rst
+r38,2026-12-24,411e202,siit,release run from a fresh clone (PASS),32.7,0,1.8,,0,,20684,release-1.1.rst
+r38,2026-12-24,411e202,siit_lane_b0,release run from a fresh clone (PASS),21.3,0,3.6,,0,,50693,release-1.1.rst
+r38,2026-12-24,411e202,siit_map_b0,release run from a fresh clone (PASS),57.2,0,2.9,,0,,24501,release-1.1.rst
+r38,2026-12-24,411e202,siit_b0,release run from a fresh clone (PASS),32.7,0,1.8,,0,,20684,release-1.1.rst
+r38,2026-12-25,411e202,siit_lane_1250,release run from a fresh clone (PASS),10.4,0,0.5,,0,,50902,release-1.1.rst
+r38,2026-12-25,411e202,siit_map_1250,release run from a fresh clone (PASS),14.7,0,5.7,,0,,25968,release-1.1.rst
+r38,2026-12-25,411e202,siit_1250,release run from a fresh clone (PASS),12.8,0,4.4,,0,,20645,release-1.1.rst
