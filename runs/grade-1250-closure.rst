@@ -178,7 +178,12 @@ B0 and the grade's partitions do not read the setting.
 - Own checks: targets pass (channels as before, spares 3.95%, every cell within 22.0 um of a cluster); totals PASS at every level (top 19,962 against its plan of 20,554, sum 249,538 against 253,384); flat timing PASS in both modes at both corners (setup +11.7 ps, on ``in1_tdata`` into lane 1, hold +5.3 ps at FF; the reset path +39.4 ps; mean arrival of all registers 609.6 ps at SS); equivalence of the top's final netlist with its synthesis proved (exit 0); scan shift of 16, 8 and 80 chains and the four-state run pass.
 - Worst path of each class at the top (``make classes-siit_1250 CLASS_STAGE=final``, router's figures): ingress ports +53.4, egress ports +98.1, channel in / out +128.1 / +120.2, whole level +25.2 ps (was +45.2, +86.4, +94.7 / +103.5, +17.4 in r37).
 
-Not run on this layout: the rest of a whole sign-off run of the top (DRC,
-LVS, IR drop, power and the other checks), which has to wait for the release
-run that holds the machine. The change came after the commit of release
-1.1's run, so release 1.1 carries the top of run r37.
+Run r40 then ran the whole sign-off command on this top (``signoff run
+signoff/siit_1250.toml``, commit 98f0af3, 3,310 s, after release 1.1's run
+r38 had ended): SIGNOFF PASS, 30 passed (not applicable: frozen, antenna,
+rebuilt, faults), setup +24.6 ps, hold +3.6 ps, IR drop 0.674%, power
+431.3 mW, DRC and LVS clean. Its ``levels`` check read the partitions' reports
+of run r38, copied into the project's sign-off folder: those runs were of the
+same partition GDS, views and RTL, byte for byte. It was not a release run
+(no ``--release``), and no fresh clone ran this commit. The change came after
+the commit of release 1.1's run, so release 1.1 carries the top of run r37.

@@ -85,3 +85,4 @@ r38,2026-12-24,411e202,siit_b0,release run from a fresh clone (PASS),32.7,0,1.8,
 r38,2026-12-25,411e202,siit_lane_1250,release run from a fresh clone (PASS),10.4,0,0.5,,0,,50902,release-1.1.rst
 r38,2026-12-25,411e202,siit_map_1250,release run from a fresh clone (PASS),14.7,0,5.7,,0,,25968,release-1.1.rst
 r38,2026-12-25,411e202,siit_1250,release run from a fresh clone (PASS),12.8,0,4.4,,0,,20645,release-1.1.rst
+r40,2026-12-25,98f0af3,siit_1250,whole sign-off run (PASS),24.6,0,3.6,,0,,19962,grade-1250-closure.rst
