@@ -29,7 +29,7 @@ $(foreach level,$(PARTITIONS) siit,$(eval LAYOUT_SDC_$(level) ?= constraints/$(l
 # (the level's own by default, or the grade's)
 layout_env = LEVEL=$(or $(3),$(1)) FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) BUILD_ROOT=$(or $(2),build) \
 	BUILD_DIR=$(or $(2),build)/$(1) NETLIST=$(or $(2),build)/$(1)/synth.v SDC_FILE=$(LAYOUT_SDC_$(or $(3),$(1))) \
-	FLOW_HOOKS=$(FLOW_HOOKS)
+	FLOW_HOOKS=$(FLOW_HOOKS) EXTRACTOR=$(OPENROAD)
 layout_pin = $(if $(LAYOUT_CPUS),taskset -c $(LAYOUT_CPUS))
 # $(1) level, $(2) stage, $(3) further settings, $(4) build folder, $(5) settings name
 layout_run = $(call layout_env,$(1),$(4),$(5)) $(3) $(layout_pin) $(PNR) -threads $(LAYOUT_THREADS) -no_splash \

@@ -112,18 +112,23 @@ place-$(GRADE): $(foreach level,$(PARTITIONS) siit,place-$(level)_$(GRADE))
 # The worst setup path of each class (ports, SRAM reads, the residue loop, bank compare, the
 # top's channels and so on) at a stage of the grade's layout: placement by default, with the
 # flow's estimates, or the routed layout with its extracted parasitics (CLASS_STAGE=final).
-CLASS_STAGE ?= place
-CLASS_DIR    = $(GRADE_DIR)/classes
+# CLASS_TIMING=signoff times the routed layout as sign-off's sessions do: the slow corner alone,
+# on sign-off's extraction from its last whole run of the level in build/signoff.
+CLASS_STAGE  ?= place
+CLASS_TIMING ?= flow
+CLASS_DIR     = $(GRADE_DIR)/classes
+class_name    = $(CLASS_STAGE)$(if $(filter signoff,$(CLASS_TIMING)),.signoff)
 
 define grade_class_rules
 classes-$(1)_$(GRADE):
 	@mkdir -p $(CLASS_DIR)
 	@$$(call layout_env,$(1),$(GRADE_DIR),$(1)_$(GRADE)) FROM_STAGE=$$(CLASS_STAGE) \
-		CLASS_OUTPUT=$(CLASS_DIR)/$(1).$$(CLASS_STAGE).txt \
-		CLASS_SPEF=$$(if $$(filter final,$$(CLASS_STAGE)),$(GRADE_DIR)/$(1)/final.spef) \
+		CLASS_OUTPUT=$(CLASS_DIR)/$(1).$$(class_name).txt \
+		$$(if $$(filter signoff,$$(CLASS_TIMING)),CORNERS=slow) \
+		CLASS_SPEF=$$(if $$(filter final,$$(CLASS_STAGE)),$$(if $$(filter signoff,$$(CLASS_TIMING)),build/signoff/$(1)_$(GRADE)/parasitics/SS.spef,$(GRADE_DIR)/$(1)/final.spef)) \
 		$$(PNR) -threads $$(LAYOUT_THREADS) -no_splash -exit scripts/path_classes.tcl \
-		> $(CLASS_DIR)/$(1).$$(CLASS_STAGE).log 2>&1 || { tail -5 $(CLASS_DIR)/$(1).$$(CLASS_STAGE).log; exit 1; }
-	@sed -n '1,/^$$$$/p' $(CLASS_DIR)/$(1).$$(CLASS_STAGE).txt
+		> $(CLASS_DIR)/$(1).$$(class_name).log 2>&1 || { tail -5 $(CLASS_DIR)/$(1).$$(class_name).log; exit 1; }
+	@sed -n '1,/^$$$$/p' $(CLASS_DIR)/$(1).$$(class_name).txt
 
 .PHONY: classes-$(1)_$(GRADE)
 endef
@@ -132,6 +137,60 @@ $(foreach level,$(PARTITIONS) siit,$(eval $(call grade_class_rules,$(level))))
 classes-$(GRADE): $(foreach level,$(PARTITIONS) siit,classes-$(level)_$(GRADE))
 
 .PHONY: classes-$(GRADE)
+
+# CORRELATION WITH SIGN-OFF
+# Every end of a routed level in router sessions beside sign-off's reading of the same end, by
+# path class (scripts/correlate.tcl, scripts/correlate.py), from the level's last whole sign-off
+# run in build/signoff. Sessions set up as sign-off's: one corner and one mode, sign-off's
+# extraction, constraints read after it; "plain" with the router's own timer and port budgets,
+# "mended" as the level sets them. Sessions of the flow's repair rounds: both corners, the flow's
+# extraction and order of reading. The mended sessions must lie within CORR_BOUND of sign-off.
+CORR_DIR     = $(GRADE_DIR)/correlation
+CORR_BOUND  ?= 3
+corr_modes   = func shift
+corr_corners = slow typical fast
+corr_sdc     = $(if $(filter shift,$(2)),constraints/$(1).shift.sdc,constraints/$(1)_$(GRADE).func.sdc)
+corr_tag     = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
+corr_stage   = final
+
+corr_sessions = $(foreach mode,$(corr_modes),$(foreach corner,$(corr_corners),$(mode).$(corner)-plain $(mode).$(corner)-mended) \
+	$(mode).flow-plain $(mode).flow-mended)
+
+# A session's name is MODE.CORNER-MENDS, or MODE.flow-MENDS for the flow's sessions
+define grade_correlation_rules
+$(CORR_DIR)/$(1).%.tsv: build/signoff/$(1)_$(GRADE)/report.json $$(call stamped,scripts/correlate.tcl scripts/classes.tcl \
+		flow/common/procs.tcl flow/common/load.tcl tools/hooks/timer.tcl flow/$(1)_$(GRADE)/setup.tcl)
+	@test -s $(GRADE_DIR)/$(1)/$$(corr_stage).odb || { echo "correlate: no routed $(1)_$(GRADE)"; exit 1; }
+	@mkdir -p $(CORR_DIR)
+	$$(eval corr_mode := $$(word 1,$$(subst ., ,$$*)))
+	$$(eval corr_name := $$(word 2,$$(subst ., ,$$*)))
+	$$(eval corr_flow := $$(filter flow-%,$$(corr_name)))
+	$$(eval corr_set := $$(if $$(corr_flow),slow fast,$$(firstword $$(subst -, ,$$(corr_name)))))
+	@$$(call layout_env,$(1),$(GRADE_DIR),$(1)_$(GRADE)) SDC_FILE=$$(call corr_sdc,$(1),$$(corr_mode)) \
+		CORNERS="$$(corr_set)" FROM_STAGE=$$(corr_stage) CORR_ORDER=$$(if $$(corr_flow),flow,signoff) \
+		CORR_SPEF=$$(if $$(corr_flow),$(GRADE_DIR)/$(1)/final.spef,build/signoff/$(1)_$(GRADE)/parasitics/$$(call corr_tag,$$(corr_set)).spef) \
+		CORR_MENDS=$$(if $$(filter %-mended,$$(corr_name)),1,0) \
+		CORR_SIGNOFF="$$(foreach corner,$$(corr_set),$$(call corr_tag,$$(corner))=build/signoff/$(1)_$(GRADE)/timing/$$(corr_mode)/$$(call corr_tag,$$(corner))/sta.tsv)" \
+		CORR_OUT=$$@ $$(PNR) -threads $$(LAYOUT_THREADS) -no_splash -exit scripts/correlate.tcl \
+		> $(CORR_DIR)/$(1).$$*.log 2>&1 || { tail -5 $(CORR_DIR)/$(1).$$*.log; exit 1; }
+	@tail -n 1 $(CORR_DIR)/$(1).$$*.log
+
+correlate-$(1)_$(GRADE): $$(foreach session,$$(corr_sessions),$(CORR_DIR)/$(1).$$(session).tsv) $$(call stamped,scripts/correlate.py)
+	python3 scripts/correlate.py --level $(1)_$(GRADE) --signoff build/signoff/$(1)_$(GRADE)/timing \
+		--table $(CORR_DIR)/$(1).flow.tsv $$(filter %-plain.tsv %.flow-mended.tsv,$$^) > $(CORR_DIR)/$(1).flow.txt
+	python3 scripts/correlate.py --level $(1)_$(GRADE) --signoff build/signoff/$(1)_$(GRADE)/timing \
+		--bound $$(CORR_BOUND) --table $(CORR_DIR)/$(1).mended.tsv \
+		$$(filter-out %.flow-mended.tsv,$$(filter %-mended.tsv,$$^)) \
+		> $(CORR_DIR)/$(1).mended.txt || { tail -20 $(CORR_DIR)/$(1).mended.txt; exit 1; }
+	@tail -n 1 $(CORR_DIR)/$(1).mended.txt
+
+.PHONY: correlate-$(1)_$(GRADE)
+endef
+$(foreach level,$(PARTITIONS) siit,$(eval $(call grade_correlation_rules,$(level))))
+
+correlate-$(GRADE): $(foreach level,$(PARTITIONS) siit,correlate-$(level)_$(GRADE))
+
+.PHONY: correlate-$(GRADE)
 
 # SIGN-OFF CONFIGURATIONS AND DESIGN DESCRIPTIONS
 # Generated from A0's configurations and B0's design descriptions by scripts/grade_config.py,

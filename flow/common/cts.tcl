@@ -11,9 +11,10 @@ detailed_placement
 # The constraints count port delays from the mean clock arrival at the registers, which exists
 # only once the tree stands, so they are read again and the clocks propagated.
 set ::clock_tree_built 1
-read_constraints $::env(SDC_FILE)
+read_level_constraints $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+reread_constraints_on_wires
 report_clock_skew
 report_worst_slack -max
 report_worst_slack -min

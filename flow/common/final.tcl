@@ -2,7 +2,7 @@
 set ::env(FROM_STAGE) [expr {[info exists ::env(FINAL_FROM)] ? $::env(FINAL_FROM) : "route"}]
 source $::env(FLOW_DIR)/common/open.tcl
 set ::clock_tree_built 1
-read_constraints $::env(SDC_FILE)
+read_level_constraints $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
 # FILL
@@ -22,9 +22,9 @@ write_stage final
 
 # PARASITICS
 set_extraction_rules_file $platform/rcx_patterns.rules
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $::env(BUILD_DIR)/final.spef
+extract_to $::env(BUILD_DIR)/final.spef
 read_spef $::env(BUILD_DIR)/final.spef
+reread_constraints_on_wires
 report_worst_slack -max
 report_worst_slack -min
 report_tns

@@ -1,7 +1,7 @@
 set ::env(FROM_STAGE) cts
 source $::env(FLOW_DIR)/common/open.tcl
 set ::clock_tree_built 1
-read_constraints $::env(SDC_FILE)
+read_level_constraints $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
 # GLOBAL ROUTE

@@ -15,7 +15,7 @@ source $flow_dir/$::env(LEVEL)/hold_eco.tcl
 
 read_db $::env(BUILD_DIR)/$::env(ECO_FROM).odb
 set ::clock_tree_built 1
-read_constraints $::env(SDC_FILE)
+read_level_constraints $::env(SDC_FILE)
 
 if {![info exists eco_hold_cell] || ![info exists eco_setup_guard]} {
   error "hold_eco: the level sets no eco_hold_cell or eco_setup_guard"

@@ -18,7 +18,7 @@ if {[llength $flow_corners] != 1} {
 read_db $::env(BUILD_DIR)/$::env(ECO_FROM).odb
 set ::clock_tree_built 1
 read_spef $::env(ECO_SPEF)
-read_constraints $::env(SDC_FILE)
+read_level_constraints $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 check_constraints
 

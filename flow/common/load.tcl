@@ -50,3 +50,7 @@ set_dont_use $dont_use_cells
 if {[info exists hold_cells]} {
   unset_dont_use $hold_cells
 }
+
+# Timer settings of the installed router: a level that sets timing_as_signoff times every arc as
+# sign-off's timer does (see tools/README.rst)
+run_hook timer

@@ -296,8 +296,133 @@ proc gate_branch_vt {patterns vt} {
 # 804 ends under 0 ps of hold at the fast corner, and 332 once chosen again (run r35).
 proc reread_constraints_on_wires {} {
   if {![info exists ::reread_constraints_on_wires] || !$::reread_constraints_on_wires} return
-  read_constraints $::env(SDC_FILE)
+  read_level_constraints $::env(SDC_FILE)
   set_propagated_clock [all_clocks]
   puts "constraints read again on the present wires"
 }
 
+
+# PORT BUDGETS AS SIGN-OFF COUNTS THEM
+# Sign-off counts a budget given against a reference pin from that pin's late clock arrival for
+# setup and its early arrival for hold, with no reconvergence credit, at the register nearest
+# the mean of its own corner. The router does so at inputs, but times an output's reference pin
+# as a capture clock (early for setup, late for hold, with credit), which read the grade lane's
+# outputs 35 ps below sign-off. A level that sets signoff_port_budgets has each output budget
+# turned into a delay from the clock's edge as the constraints are read, for setup from the
+# slow corner's reference register and for hold from the fast corner's. With both corners in
+# one session, hold at the slow corner and setup at the fast one then read outputs some tens of
+# ps better than sign-off does; neither binds there.
+proc budget_reference {clock side} {
+  set scenes [lmap scene [sta::scenes] { $scene name }]
+  if {[llength $scenes] == 1} {
+    set scene [lindex $scenes 0]
+  } else {
+    set scene [expr {$side eq "max" ? "slow" : "fast"}]
+  }
+  set head "([get_name $clock] ^) r "
+  set times {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[[$inst getMaster] isBlock]} continue
+    if {1 in [lmap out [get_pins -of_objects [$pin instance] -filter "direction == output"] { sta::is_clock $out }]} continue
+    with_output_to_variable text [list report_arrival -scene $scene -digits 6 $pin]
+    set at [string first $head $text]
+    if {$at < 0 || [scan [string range $text $at+[string length $head] end] %f:%f early late] != 2} {
+      error "budget_reference: no arrival of [get_name $clock] at [get_full_name $pin]"
+    }
+    lappend times [list [get_full_name $pin] $early $late]
+  }
+  if {![llength $times]} { error "budget_reference: [get_name $clock] reaches no register" }
+  set mean [expr {[tcl::mathop::+ {*}[lmap time $times { expr {([lindex $time 1] + [lindex $time 2]) / 2} }]] / [llength $times]}]
+  set best [lindex $times 0]
+  foreach time $times {
+    set gap [expr {abs(([lindex $time 1] + [lindex $time 2]) / 2 - $mean)}]
+    set best_gap [expr {abs(([lindex $best 1] + [lindex $best 2]) / 2 - $mean)}]
+    if {$gap < $best_gap || ($gap == $best_gap && [lindex $time 0] < [lindex $best 0])} { set best $time }
+  }
+  return $best
+}
+
+proc budget_delay {command args} {
+  set reference [lsearch -exact $args -reference_pin]
+  if {$reference < 0 || $command ne "set_output_delay"} { return [uplevel 1 [list real_$command {*}$args]] }
+  set rest [lreplace $args $reference [expr {$reference + 1}]]
+  set clock_at [lsearch -exact $rest -clock]
+  if {$clock_at < 0 || "-clock_fall" in $rest} { error "$command: a reference pin needs -clock on the rising edge" }
+  set clock [get_clocks [lindex $rest [expr {$clock_at + 1}]]]
+  set sides {}
+  foreach side {max min} {
+    if {"-$side" in $rest} { lappend sides $side }
+  }
+  if {![llength $sides]} { set sides {max min} }
+  set rest [lsearch -all -inline -not -regexp $rest {^-(max|min)$}]
+  set value_at [lsearch -regexp $rest {^-?[0-9.]+$}]
+  set value [lindex $rest $value_at]
+  foreach side $sides {
+    set key [list [get_name $clock] $side]
+    if {![dict exists $::budget_references $key]} {
+      dict set ::budget_references $key [budget_reference $clock $side]
+    }
+    lassign [dict get $::budget_references $key] pin early late
+    set arrival [expr {$side eq "max" ? $late : $early}]
+    set delay [expr {$value - $arrival}]
+    uplevel 1 [list real_$command -$side {*}[lreplace $rest $value_at $value_at $delay]]
+  }
+}
+
+proc read_port_budgets_as_signoff {file} {
+  set ::budget_references {}
+  rename set_output_delay real_set_output_delay
+  interp alias {} set_output_delay {} budget_delay set_output_delay
+  set failed [catch {read_constraints $file} message]
+  interp alias {} set_output_delay {}
+  rename real_set_output_delay set_output_delay
+  if {$failed} { error $message }
+  dict for {key reference} $::budget_references {
+    puts [format "port budgets, %s %s: reference %s, %.1f ps early, %.1f ps late" {*}$key {*}$reference]
+  }
+}
+
+# The constraints of a stage: port budgets as sign-off counts them once the tree stands, where the
+# level asks for it
+proc read_level_constraints {file} {
+  if {[info exists ::signoff_port_budgets] && $::signoff_port_budgets
+      && [info exists ::clock_tree_built] && $::clock_tree_built} {
+    read_port_budgets_as_signoff $file
+  } else {
+    read_constraints $file
+  }
+}
+
+# EXTRACTION
+# On the same routed layout and rules, the router's extractor reads net capacitance about 13%
+# (median) above sign-off's extractor, and timing on its wires put the grade's worst classes up to
+# 16 ps away from sign-off (run r42). A level that sets signoff_extraction has the open extractor
+# read a DEF of the stage instead (flow/common/extract.tcl), which gives sign-off's parasitics
+# net for net.
+proc extract_to {spef} {
+  if {![info exists ::signoff_extraction] || !$::signoff_extraction} {
+    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+    write_spef $spef
+    return
+  }
+  set def [file rootname $spef].extract.def
+  write_def $def
+  set lefs [list $::platform/lef/asap7_tech_1x_201209.lef]
+  foreach vt $::cell_vts {
+    lappend lefs $::platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach master $::macro_masters {
+    lappend lefs $::platform/lef/$master.lef
+  }
+  foreach block $::block_masters {
+    lappend lefs $::env(BUILD_ROOT)/$block/$block.lef
+  }
+  set log [file rootname $spef].extract.log
+  set failed [catch {exec env EXTRACT_LEFS=$lefs EXTRACT_DEF=$def EXTRACT_SPEF=$spef \
+    $::env(EXTRACTOR) -no_splash -no_init -threads 4 -exit $::env(FLOW_DIR)/common/extract.tcl >& $log} message]
+  if {$failed || ![file exists $spef] || [file size $spef] == 0} {
+    error "extraction of $def failed, see $log: $message"
+  }
+  file delete $def
+}

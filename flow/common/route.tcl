@@ -1,7 +1,7 @@
 set ::env(FROM_STAGE) grt
 source $::env(FLOW_DIR)/common/open.tcl
 set ::clock_tree_built 1
-read_constraints $::env(SDC_FILE)
+read_level_constraints $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
 # GLOBAL ROUTE AGAIN FOR GUIDES
@@ -56,8 +56,7 @@ reroute_violations
 # new extraction while an end still misses, up to routed_rounds times (one round left an SRAM
 # input of the lane 2.3 ps short, run r19).
 proc extracted_timing {} {
-  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-  write_spef $::env(BUILD_DIR)/route.spef
+  extract_to $::env(BUILD_DIR)/route.spef
   read_spef $::env(BUILD_DIR)/route.spef
   reread_constraints_on_wires
   report_worst_slack -max
@@ -78,6 +77,14 @@ if {![info exists routed_hold_floor]} {
 if {![info exists routed_rounds]} {
   set routed_rounds 3
 }
+# Setup slack that the routed rounds aim at (routed_setup_margin, the level's setup margin
+# unless it sets one) and go on under (routed_setup_floor, 0 unless set)
+if {![info exists routed_setup_margin]} {
+  set routed_setup_margin $setup_margin
+}
+if {![info exists routed_setup_floor]} {
+  set routed_setup_floor 0
+}
 for {set round 1} {$round <= $routed_rounds} {incr round} {
   if {[catch extracted_timing message]} {
     puts "WARNING: routed repair left out, since extraction refused the layout: $message"
@@ -92,13 +99,13 @@ for {set round 1} {$round <= $routed_rounds} {incr round} {
     puts "routed round $round: $violations slew and capacitance violations"
     set electrical_clean [expr {$violations == 0}]
   }
-  if {$round > 1 && $setup_slack >= 0 && $hold_slack >= $routed_hold_floor && $electrical_clean} break
+  if {$round > 1 && $setup_slack >= $routed_setup_floor && $hold_slack >= $routed_hold_floor && $electrical_clean} break
   global_route -start_incremental
   # A level may mend slew and capacitance on the extracted wires too (routed_repair_design)
   if {[info exists routed_repair_design] && $routed_repair_design} {
     repair_design
   }
-  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -setup -setup_margin $routed_setup_margin
   hold_port_extra
   repair_timing -hold -hold_margin $routed_hold_margin -hold_missed_only -setup_margin $routed_hold_setup_margin -max_buffer_percent 50
   detailed_placement

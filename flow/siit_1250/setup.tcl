@@ -16,8 +16,19 @@ source $flow_dir/siit/setup.tcl
 # read -1.2 ps into u_core_reset_apb_sync.stage1 (run r37). They get an LVT BUFx4 too.
 set port_buffer_cells {{in*_tready core_rst_n apb_presetn} BUFx4_ASAP7_75t_L}
 
-# PORT BUDGETS ON THE PRESENT WIRES
-# Global routing moved the clock arrivals that the constraints had chosen their reference
-# register by: 804 ends under 0 ps of hold at the fast corner, 1,927 hold-repair cells (9.03%),
-# and out3_tready 6.6 ps short of setup at sign-off (run r35). Read again on each stage's wires.
+# CORRELATION WITH SIGN-OFF
+# Every stage after the clock tree times as sign-off does: the router's timer and output budgets
+# as sign-off's, the constraints read again on each stage's wires, and after routing the open
+# extractor's parasitics, which equal sign-off's. Timed so, with both corners in one session,
+# setup at the slow corner and hold at the fast one lay within 1.1 ps of sign-off in every class
+# of the grade's levels (run r42). The routed rounds aim at the grade's margins at sign-off
+# (setup +5 ps, hold +2 ps) and 1.5 ps more, and go on under them plus 0.5 ps.
+set timing_as_signoff 1
+set signoff_port_budgets 1
+set signoff_extraction 1
 set reread_constraints_on_wires 1
+set routed_setup_margin 6.5
+set routed_setup_floor 5.5
+set routed_hold_margin 3.5
+set routed_hold_setup_margin 6.5
+set routed_hold_floor 2.5

@@ -8,5 +8,5 @@
 # 8 ps at the fast corner, before each end under eco_hold_margin whose setup slack at the slow
 # corner is eco_setup_guard or more.
 set eco_hold_cell BUFx2_ASAP7_75t_L
-set eco_hold_margin 1
+set eco_hold_margin 2.5
 set eco_setup_guard 30

@@ -18,17 +18,6 @@ set buffer_bare_inputs 1
 set routed_repair_design 1
 set routed_rounds 4
 
-# ROUTED HOLD REPAIR
-# Sign-off reads hold 8 to 9 ps below the flow at the lane's ports with a minimum delay (in_tdata
-# at -30 ps, lkr_* at +20 ps): +6.1 ps in the flow, -2.6 ps at FF and -2.0 ps at SS in sign-off
-# (run r28; reading the parasitics once for each corner in the flow changed nothing). The routed
-# repair aims at 12 ps of hold, may take setup down to 0
-# for it (sign-off read setup 3 ps above the flow, run r27), and the rounds go on while hold is
-# under 10 ps.
-set routed_hold_margin 12
-set routed_hold_setup_margin 0
-set routed_hold_floor 10
-
 # SRAM CLOCKS
 # Each SRAM input needs 50 ps of hold, and the SRAMs' clock buffers, one level above the nearest
 # leaf, still clocked the header store about 42 ps after the lookup slots that write it at the
@@ -36,3 +25,19 @@ set routed_hold_floor 10
 # registers. The SRAM buffers hang two levels above the nearest leaf instead.
 set sram_feed_levels 2
 
+# CORRELATION WITH SIGN-OFF
+# Every stage after the clock tree times as sign-off does: the router's timer and output budgets
+# as sign-off's, the constraints read again on each stage's wires, and after routing the open
+# extractor's parasitics, which equal sign-off's. Timed so, with both corners in one session,
+# setup at the slow corner and hold at the fast one lay within 1.1 ps of sign-off in every class
+# of the grade's levels (run r42). The routed rounds aim at the grade's margins at sign-off
+# (setup +5 ps, hold +2 ps) and 1.5 ps more, and go on under them plus 0.5 ps.
+set timing_as_signoff 1
+set signoff_port_budgets 1
+set signoff_extraction 1
+set reread_constraints_on_wires 1
+set routed_setup_margin 6.5
+set routed_setup_floor 5.5
+set routed_hold_margin 3.5
+set routed_hold_setup_margin 6.5
+set routed_hold_floor 2.5

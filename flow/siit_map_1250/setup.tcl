@@ -13,14 +13,22 @@ source $flow_dir/siit_map/setup.tcl
 # hold cell, +3.6 ps hold), so their branch is made SLVT too.
 set gate_branch_vt {{*.u_resp_gate.u_icg u_table.u_result_gate.u_icg} SL}
 
-# ROUTED HOLD REPAIR
-# Sign-off read hold about 5.7 ps below the flow's own extraction on the grade's routed lane (run r27:
-# +2.8 ps in the flow, -2.9 ps at SS and -3.8 ps at FF in sign-off, on lookup answer and
-# out_tready paths), and the routed repair had left those ends short of its margin, since each
-# also had under 10 ps of setup slack, which the repair kept. The routed repair aims at 8 ps of
-# hold, may take setup down to 0 for it, and the rounds, four at most, go on while hold is under
-# 6 ps.
-set routed_hold_margin 8
-set routed_hold_setup_margin 0
-set routed_hold_floor 6
+# ROUTED ROUNDS
 set routed_rounds 4
+
+# CORRELATION WITH SIGN-OFF
+# Every stage after the clock tree times as sign-off does: the router's timer and output budgets
+# as sign-off's, the constraints read again on each stage's wires, and after routing the open
+# extractor's parasitics, which equal sign-off's. Timed so, with both corners in one session,
+# setup at the slow corner and hold at the fast one lay within 1.1 ps of sign-off in every class
+# of the grade's levels (run r42). The routed rounds aim at the grade's margins at sign-off
+# (setup +5 ps, hold +2 ps) and 1.5 ps more, and go on under them plus 0.5 ps.
+set timing_as_signoff 1
+set signoff_port_budgets 1
+set signoff_extraction 1
+set reread_constraints_on_wires 1
+set routed_setup_margin 6.5
+set routed_setup_floor 5.5
+set routed_hold_margin 3.5
+set routed_hold_setup_margin 6.5
+set routed_hold_floor 2.5
