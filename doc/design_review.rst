@@ -126,3 +126,49 @@ say how each test or run came out.
      - medium
      - Each configuration of the grade includes ``signoff/NAME_1250.limits.toml``, the repository's copy of the fixed limits.
      - The lock check of every level of the grade, and the fresh-clone ``make signoff`` of release 1.1.
+
+The job that brings the grade's flow to sign-off's timing was read against the
+grade's closure record and the released design. Rows C1 to C5 are the faults
+that this reading found, with what changed for each; row C6 is the gap
+between the flow's timing and sign-off's itself. The grade's correlation
+record says how each run came out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 28 26
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - A 3 ps bound between the router and sign-off in any session cannot hold. Sign-off times one corner and mode a session, each with its own port-budget reference, while the flow's rounds load both corners; on the same lane paths a two-corner session read 12 to 16 ps where a fast-corner session read 5 ps (runs r27, r28, r32).
+     - high
+     - The bound holds in router sessions set up as sign-off's (one corner and mode, sign-off's extraction, constraints after the parasitics). What the flow's rounds still read otherwise is measured by class, mended where the flow can, and sets the rounds' aims.
+     - Run r42: the correlation table by class before and after, and ``make correlate-1250`` with its 3 ps bound on every class, corner and mode.
+   * - C2
+     - Asking whether sign-off's derates, gating checks and library conditions are faults of the command turns the study into a review of sign-off's checks.
+     - high
+     - Sign-off's reports are taken as given. Each difference is mended in the flow or stated as what remains.
+     - Run r42: the correlation record names each cause on the flow's side.
+   * - C3
+     - A hold margin of +2 ps can break the 5% hold-repair share: aiming the lane's routed repair at 8 ps took it to 6.10% (run r28).
+     - high
+     - The locked limits and the 5% share come first. The margins are aims, and a missed margin is stated with its best figure and what limits it.
+     - Own targets check (hold-repair share) and sign-off ``slack`` on the rebuilt grade (run r43).
+   * - C4
+     - Leakage at the slow corner was asked for, but sign-off's power runs at the typical corner only, so the "before" column has no such figure.
+     - medium
+     - Leakage and total power at TT from sign-off's power report.
+     - The recovery table, from whole sign-off runs of release 1.1.1 (run r41) and of the rebuilt grade.
+   * - C5
+     - New grade layouts fail sign-off's ``record`` check at release unless their figures are recorded first. A release run started late runs out of session (run r36 stopped before B0's top). Files shared by A0 and the grade can change A0 unseen.
+     - medium
+     - Whole runs of the new grade levels are recorded before the release commit. The release run starts in a session's first hour. Every run record gives A0's and B0's checksums against release 1.0.
+     - The release 1.2 record (checksums, ``record`` check, nine verdicts); not yet run.
+   * - C6
+     - The flow's timing and sign-off's disagreed by more than the margins that the flow closes to: outputs 20 to 56 ps low, gates with one signal on two inputs up to 26 ps low, the flow's extraction 13% above sign-off's per net, and port hold 12 to 14 ps high where constraints were read before the wires.
+     - high
+     - The grade's flow times outputs, joint inputs and extraction as sign-off does, and reads the constraints again on each stage's wires.
+     - Run r42 (every class within 1.2 ps in sessions set up as sign-off's, the binding checks within 1.1 ps in the flow's own sessions) and run r43 (the grade rebuilt on that flow).
