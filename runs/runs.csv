@@ -86,3 +86,9 @@ r38,2026-12-25,411e202,siit_lane_1250,release run from a fresh clone (PASS),10.4
 r38,2026-12-25,411e202,siit_map_1250,release run from a fresh clone (PASS),14.7,0,5.7,,0,,25968,release-1.1.rst
 r38,2026-12-25,411e202,siit_1250,release run from a fresh clone (PASS),12.8,0,4.4,,0,,20645,release-1.1.rst
 r40,2026-12-25,98f0af3,siit_1250,whole sign-off run (PASS),24.6,0,3.6,,0,,19962,grade-1250-closure.rst
+r42,2026-12-25,160e63c,siit_lane_1250,correlation with sign-off (mended sessions within 1.2 ps),,,,,,,,grade-1250-correlation.rst
+r42,2026-12-25,160e63c,siit_map_1250,correlation with sign-off (mended sessions within 0.9 ps),,,,,,,,grade-1250-correlation.rst
+r42,2026-12-25,160e63c,siit_1250,correlation with sign-off (mended sessions within 0.2 ps),,,,,,,,grade-1250-correlation.rst
+r43,2026-12-25,160e63c,siit_lane_1250,rebuilt on the correlated flow (sign-off --only timing),6.2,0,2.5,,,8654.0,50045,grade-1250-correlation.rst
+r43,2026-12-25,160e63c,siit_map_1250,rebuilt on the correlated flow (sign-off --only timing),7.1,0,3.8,,,4111.7,25138,grade-1250-correlation.rst
+r43,2026-12-25,160e63c,siit_1250,rebuilt on the correlated flow (sign-off --only timing),8.0,0,3.6,,,2412.2,19937,grade-1250-correlation.rst
