@@ -161,6 +161,8 @@ define grade_correlation_rules
 $(CORR_DIR)/$(1).%.tsv: build/signoff/$(1)_$(GRADE)/report.json $$(call stamped,scripts/correlate.tcl scripts/classes.tcl \
 		flow/common/procs.tcl flow/common/load.tcl tools/hooks/timer.tcl flow/$(1)_$(GRADE)/setup.tcl)
 	@test -s $(GRADE_DIR)/$(1)/$$(corr_stage).odb || { echo "correlate: no routed $(1)_$(GRADE)"; exit 1; }
+	@cmp -s build/signoff/$(1)_$(GRADE)/layout/final.def $(GRADE_DIR)/$(1)/$$(corr_stage).def || \
+		{ echo "correlate: sign-off's last run of $(1)_$(GRADE) is of another layout than $(GRADE_DIR)/$(1)/$$(corr_stage).def"; exit 1; }
 	@mkdir -p $(CORR_DIR)
 	$$(eval corr_mode := $$(word 1,$$(subst ., ,$$*)))
 	$$(eval corr_name := $$(word 2,$$(subst ., ,$$*)))
