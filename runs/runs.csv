@@ -92,3 +92,12 @@ r42,2026-12-25,160e63c,siit_1250,correlation with sign-off (mended sessions with
 r43,2026-12-25,160e63c,siit_lane_1250,rebuilt on the correlated flow (sign-off --only timing),6.2,0,2.5,,,8654.0,50045,grade-1250-correlation.rst
 r43,2026-12-25,160e63c,siit_map_1250,rebuilt on the correlated flow (sign-off --only timing),7.1,0,3.8,,,4111.7,25138,grade-1250-correlation.rst
 r43,2026-12-25,160e63c,siit_1250,rebuilt on the correlated flow (sign-off --only timing),8.0,0,3.6,,,2412.2,19937,grade-1250-correlation.rst
+r41,2026-12-25,ef742fe,siit_lane,release run from a fresh clone (PASS),21.3,0,3.6,,0,8697.6,50693,release-1.1.1.rst
+r41,2026-12-25,ef742fe,siit_map,release run from a fresh clone (PASS),58.0,0,3.1,,0,4095.3,24501,release-1.1.1.rst
+r41,2026-12-25,ef742fe,siit,release run from a fresh clone (PASS),32.7,0,1.8,,0,2464.9,20684,release-1.1.1.rst
+r41,2026-12-25,ef742fe,siit_lane_b0,release run from a fresh clone (PASS),21.3,0,3.6,,0,8697.6,50693,release-1.1.1.rst
+r41,2026-12-25,ef742fe,siit_map_b0,release run from a fresh clone (PASS),57.2,0,2.9,,0,4095.3,24501,release-1.1.1.rst
+r41,2026-12-25,ef742fe,siit_b0,release run from a fresh clone (PASS),32.7,0,1.8,,0,2464.9,20684,release-1.1.1.rst
+r41,2026-12-25,ef742fe,siit_lane_1250,release run from a fresh clone (PASS),10.4,0,0.5,,0,8677.4,50902,release-1.1.1.rst
+r41,2026-12-25,ef742fe,siit_map_1250,release run from a fresh clone (PASS),14.7,0,5.7,,0,4187.7,25968,release-1.1.1.rst
+r41,2026-12-25,ef742fe,siit_1250,release run from a fresh clone (PASS),24.6,0,3.6,,0,2427.1,19962,release-1.1.1.rst
