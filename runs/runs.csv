@@ -103,3 +103,4 @@ r41,2026-12-25,ef742fe,siit_map_1250,release run from a fresh clone (PASS),14.7,
 r41,2026-12-25,ef742fe,siit_1250,release run from a fresh clone (PASS),24.6,0,3.6,,0,2427.1,19962,release-1.1.1.rst
 r45,2026-12-25,58a98cf,siit_lane_1250,whole sign-off run (PASS; recorded),6.2,0,2.5,,0,8654.0,50045,grade-1250-correlation.rst
 r45,2026-12-25,58a98cf,siit_map_1250,whole sign-off run (PASS; recorded),7.1,0,3.8,,0,4111.7,25138,grade-1250-correlation.rst
+r45,2026-12-25,58a98cf,siit_1250,whole sign-off run (PASS; recorded),8.0,0,3.6,,0,2412.2,19937,grade-1250-correlation.rst
