@@ -56,6 +56,11 @@ min = 337.84
 figure = "bench_latency_cycles"
 max = 16
 
+# One beat per cycle, plus one per fragment header, for datagrams of every size
+[[goal]]
+figure = "bench_small_cycles_per_beat"
+max = 1.0
+
 # Outline fixed at RTL freeze: 364.176 x 455.76 um, 1.25 tall to 1 wide
 [[goal]]
 figure = "die_area_um2"

@@ -2551,6 +2551,39 @@ package siit_tb_pkg;
         fail($sformatf("four keys per lane made %0d map lookups after the warm-up", lookups_end - lookups_start));
       cache_neighbours();
       cache_answers_together();
+      small_datagram_rate();
+    endtask
+
+    // SMALL DATAGRAMS AT FULL RATE
+    // Back-to-back datagrams of one input beat on one lane, with DF set and both keys held in
+    // the lane's cache after the warm-up. At one beat per cycle each takes as many cycles as it
+    // has output beats. The worst cycles per output beat go to the limits as a figure.
+    task automatic small_datagram_rate();
+      int        totals [2] = '{40, 64};
+      int        out_beats [2] = '{1, 2};
+      bit [31:0] src = random_key();
+      bit [31:0] dst = random_key();
+      real       worst = 0.0;
+      for (int size = 0; size < 2; size++) begin
+        real per_datagram;
+        for (int n = 0; n < 8; n++)
+          send(0, build(totals[size], 8'd6, src, dst, 1'b1));
+        wait_idle();
+        lanes[0].measure = 1'b1;
+        lanes[0].gap_percent = 0;
+        lanes[0].departures.delete();
+        for (int n = 0; n < 200; n++)
+          send(0, build(totals[size], 8'd6, src, dst, 1'b1));
+        wait_idle();
+        per_datagram = 1000.0 / (lane_mpps(0) * period_ns);
+        lanes[0].departures.delete();
+        lanes[0].measure = 1'b0;
+        $display("%0d-byte datagrams: %0.2f cycles each, %0d output beats", totals[size], per_datagram,
+                 out_beats[size]);
+        if (per_datagram / out_beats[size] > worst)
+          worst = per_datagram / out_beats[size];
+      end
+      $display("FIGURE small_cycles_per_beat %0.2f", worst);
     endtask
 
     // Exact lookups per bank: with no table write and one datagram per lane in flight, a key
