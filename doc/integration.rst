@@ -78,9 +78,10 @@ Clocks and resets
 -----------------
 
 - ``core_clk`` runs at 1.125 GHz and ``apb_pclk`` at 100 MHz, asynchronous to each other. Every crossing between them is inside the block. Both clocks must run while their reset is asserted, because each reset is synchronized by flops and no flop has a reset pin.
+- Either clock may be stopped while nothing is in progress on its side. For ``core_clk`` that means no datagram in the lanes and no access to a core-side register, and for ``apb_pclk`` no APB access.
 - ``core_rst_n`` and ``apb_presetn`` are active low and may be asserted and released at any time, in either order. Each must stay low for at least 40 ns (4 ``apb_pclk`` periods).
 - ``in<n>_tready`` falls within five ``core_clk`` edges of the fall of ``core_rst_n``.
-- After a core reset the block empties its address map, which takes 256 core cycles. ``in<n>_tready`` stays low meanwhile, and ``STATUS`` bit 0 shows when the table is ready. ``ID`` stays readable during a core reset, and any other access ends with ``apb_pslverr``.
+- After a core reset the block empties its address map, which takes 256 core cycles. ``in<n>_tready`` stays low meanwhile. It returns, and ``STATUS`` bit 0 shows the table ready, at most 268 core cycles after ``core_rst_n`` rises (267 in simulation, plus one for a late synchronizer sample). ``ID`` stays readable during a core reset, and any other access that starts during it ends with ``apb_pslverr``.
 
 Bring-up
 --------

@@ -82,9 +82,9 @@ wait states. ``apb_pslverr`` is asserted, with no effect on any register, for:
 - an access to an unmapped address (reads return 0),
 - a write to ``TBL_CMD`` while the previous command is busy.
 
-=========  =========  ====  ==========  ================================================================
+=========  =========  ====  ==========  ============================================================================
 address    name       type  reset       content
-=========  =========  ====  ==========  ================================================================
+=========  =========  ====  ==========  ============================================================================
 0x000      ID         RO    0x53494954  block identifier
 0x004      CTRL       RW    0x0000000F  [3:0] lane enables, one per lane
 0x008      STATUS     RO    0x00000000  [0] table ready (emptied after reset), [1] table command busy
@@ -103,20 +103,23 @@ address    name       type  reset       content
 0x100+16n  IN_PKTS    RO    0           lane n: datagrams accepted (counted at ``tlast``)
 0x104+16n  OUT_PKTS   RO    0           lane n: output packets sent, each fragment counted
 0x108+16n  EXC        RO    0           lane n: output beats sent with ``out<n>_exc_valid``
-0x10C+16n  CUT        RO    0           lane n: datagrams with a cut decided, counted at their last beat
-0x200+8b   LOOKUPS    RO    0           bank b: lookups served from the lanes
+0x10C+16n  CUT        RO    0           lane n: translated datagrams with a cut decided, counted at their last beat
+0x200+8b   LOOKUPS    RO    0           bank b: lookups read by the bank, not the answers from a lane's cache
 0x204+8b   HITS       RO    0           bank b: lookups that hit
-=========  =========  ====  ==========  ================================================================
+=========  =========  ====  ==========  ============================================================================
 
 The reset value of ``PREFIX0`` to ``PREFIX2`` is the well-known prefix
-64:ff9b::/96 of RFC 6052, and ``MTU`` resets to 1,280. Counters are 32 bits,
-wrap, and are cleared only by the core reset. ``CUT`` counts a datagram whose
-cut was decided even when its stream ends inside the first fragment, so that
-only one output packet is sent. Write values 0 and 3 of
-``TBL_CMD`` do nothing. ``TBL_CMD`` acts on write data bits 1 and 0 and reads
-back the busy bit alone, ``MTU`` compares write data bits 15 to 0 with 1,280,
-and unused bits read 0. An IPv6 address is held with its first byte on the
-wire in bits 127 to 120.
+64:ff9b::/96 of RFC 6052, and ``MTU`` resets to 1,280. ``PREFIX0`` to
+``PREFIX2`` take effect word by word, so a datagram translated between the
+writes may see old and new words. To change the prefix under traffic, stop the
+lanes in ``CTRL`` first. Counters are 32 bits, wrap, and are cleared only by
+the core reset. ``CUT`` counts a datagram whose cut was decided even when its
+stream ends inside the first fragment, so that only one output packet is sent.
+A datagram with a first-beat code is not counted, even when the cut condition
+holds for it. Write values 0 and 3 of ``TBL_CMD`` do nothing. ``TBL_CMD`` acts
+on write data bits 1 and 0 and reads back the busy bit alone, ``MTU`` compares
+write data bits 15 to 0 with 1,280, and unused bits read 0. An IPv6 address is
+held with its first byte on the wire in bits 127 to 120.
 
 Table commands
 ~~~~~~~~~~~~~~
@@ -128,7 +131,10 @@ Hash and table entry, writes ``TBL_ROW``, ``TBL_KEY``, ``TBL_ADDR0`` to
 address, path MTU and valid bit stand in ``TBL_KEY``, ``TBL_ADDR0`` to
 ``TBL_ADDR3`` and ``TBL_MTU``. A command takes one cycle of the row's bank. A
 command given while the table is still being emptied after a reset waits, busy,
-until the table is ready. A write to a row that holds another key replaces it.
+until the table is ready. Every command, also one that waits for the clear,
+takes ``TBL_ROW`` to ``TBL_MTU`` as they stand when ``TBL_CMD`` is written, and
+a read's result then replaces ``TBL_KEY`` to ``TBL_MTU``. A write to a row that
+holds another key replaces it.
 
 Where requests meet
 -------------------
@@ -151,8 +157,9 @@ a counter read while it increments              the read returns the value befor
                                                 increment is lost
 an APB access during a core reset               ends with ``apb_pslverr`` and no effect
 an APB access in the first cycle after a reset  is carried out normally
-a core reset during an APB access               ends with ``apb_pslverr``, and the access may or may not have
-                                                taken effect before the reset
+a core reset during an APB access               ends with ``apb_pslverr``, or normally when it ends within four
+                                                ``apb_pclk`` periods of the fall of ``core_rst_n``. The access
+                                                may or may not have taken effect before the reset.
 an APB reset during an access                   the access is abandoned, and a write may or may not take effect
 a table command while one is busy               ``apb_pslverr``, no effect
 ``CTRL`` disabling a lane in mid-datagram       the datagram completes; the lane then stops accepting

@@ -159,8 +159,10 @@ Each port is a 512-bit AXI4-Stream. Byte ``i`` of a beat is
 ``tdata[8*i+7:8*i]`` and is valid when ``tkeep[i]`` is 1. Byte 0 of the first
 beat is the first byte of the datagram on the wire. The received length ``R``
 of a datagram is 64 times the number of beats before its last beat, plus the
-index of the highest kept byte of the last beat, plus one. Bytes are taken by
-position, so a hole in ``tkeep`` does not move the bytes behind it.
+index of the highest kept byte of the last beat, plus one. When the last beat
+keeps no byte, ``R`` is 64 times the number of beats before it. Bytes are taken
+by position, so a hole in ``tkeep`` does not move the bytes behind it, and the
+output byte made from a byte under a hole carries that byte's ``tdata`` value.
 
 Header fields
 ~~~~~~~~~~~~~
@@ -189,7 +191,8 @@ code  first-beat condition
 4     header checksum fails (the one's complement sum of the ten words is not 0xFFFF)
 5     TTL is 0 or 1
 6     protocol 1 (ICMP, translated by the host)
-7     UDP (protocol 17) with a zero checksum (bytes 26 and 27) and a fragment offset of 0
+7     UDP (protocol 17) with a fragment offset of 0 and a zero checksum in bytes 26 and
+      27 of the first beat, whatever ``TL`` and ``R``
 8     DF set and too big: ``frag_in ? TL + 28 > MTU : TL + 20 > MTU``
 9     a cut is needed and the path MTU is under 56
 ====  ===================================================================================
@@ -209,13 +212,13 @@ code  last-beat condition
 Addresses and path MTU
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Each datagram makes two lookups, one for its source address and one for its
-destination address. A hit gives the entry's IPv6 address. A miss gives the
-/96 prefix (``PREFIX0`` to ``PREFIX2``) followed by the IPv4 address. The path
-MTU is the destination entry's path MTU on a hit and the default path MTU
-(``MTU`` register) on a miss. The source lookup's path MTU is not used. The
-default path MTU is never below 1,280. In B0, a hit whose path MTU is under
-1,280 is used as 1,280.
+Each datagram without a code from 1 to 7 makes two lookups, one for its source
+address and one for its destination address. A hit gives the entry's IPv6
+address. A miss gives the /96 prefix (``PREFIX0`` to ``PREFIX2``) followed by
+the IPv4 address. The path MTU is the destination entry's path MTU on a hit
+and the default path MTU (``MTU`` register) on a miss. The source lookup's path
+MTU is not used. The default path MTU is never below 1,280. In B0, a hit whose
+path MTU is under 1,280 is used as 1,280.
 
 Fragment header and cut
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -236,13 +239,14 @@ already a fragment, and code 8 compares the size that it will have.
 
 A cut datagram is sent as ``K = ceil((TL - 20) / P)`` fragments, where the
 fragment payload size is ``P = (MTU - 48)`` rounded down to a multiple of 8.
-Fragment ``k`` carries input bytes ``20 + k*P`` up to ``20 + (k+1)*P`` (the
-last one up to ``TL``), its fragment offset is the input offset plus
-``k*P/8``, and its M flag is set on every fragment but the last, and on the
-last when the input had MF set. The cutter follows the stream. A fragment
-ends at ``tlast`` if the stream ends inside it, and no later fragment is sent.
-The last fragment carries every byte up to ``R``, including bytes beyond
-``TL``. Fragment 0 is always sent.
+Fragment ``k`` carries input bytes ``20 + k*P`` up to ``20 + (k+1)*P``
+(fragment ``K - 1`` up to ``TL``), and its fragment offset is the low 13 bits
+of the input offset plus ``k*P/8``. Its M flag is set on every fragment but
+fragment ``K - 1``, and on fragment ``K - 1`` when the input had MF set. The
+cutter follows the stream. A fragment ends at ``tlast`` if the stream ends
+inside it, and no later fragment is sent. Such a fragment keeps M set unless it
+is fragment ``K - 1``. The last fragment sent carries every byte up to ``R``,
+including bytes beyond ``TL``. Fragment 0 is always sent.
 
 Output packet
 ~~~~~~~~~~~~~
@@ -294,13 +298,22 @@ Steady flows send the same keys again and again, and with one destination on
 all four lanes a single bank would have to serve 1.2 lookups per cycle. Each
 lane therefore keeps its last four lookup answers (key, hit, IPv6 address and
 path MTU), replaced in round-robin order, and answers a repeated key from
-them without a map request. Answers that arrive in the same cycle are all
-kept, one per cycle in the cycles that follow. A table write empties every
-lane's cache, and an
-answer whose request was outstanding when a table write took place is used
-for its own datagram but not kept. A datagram accepted at the west edge after
-a table write has completed (``TBL_CMD`` busy clear) therefore always sees the
-new entry.
+them without a map request. The cache is consulted when a request is issued,
+which under credit back-pressure can be several cycles after the datagram was
+accepted. Answers that arrive in the same cycle are all kept, one per cycle in
+the cycles that follow, and an answer for a key that is already kept takes no
+new place.
+
+A table write empties every lane's cache a few cycles after the bank's write
+cycle, and an answer whose request was outstanding when a table write took
+place is used for its own datagram but not kept. Until the command's busy bit
+is clear, datagrams of one lane may therefore see the old and the new entry in
+either order. A datagram accepted at the west edge after a table write has
+completed (``TBL_CMD`` busy clear) always sees the new entry.
+
+A miss takes ``PREFIX0`` to ``PREFIX2`` and ``MTU`` as they stand after both
+of its datagram's answers are in, never from the cache, so a datagram accepted
+after a write to these registers has ended uses the new values.
 
 Units and pipeline
 ------------------
@@ -419,7 +432,7 @@ through two register stages as ``rst_n``. Each domain's reset is also
 synchronized into the other domain and clears that side of every crossing, so
 a reset of one domain alone returns every handshake to idle.
 
-- A core reset alone returns every core register, counter and pipeline to its reset state and empties the table. In-flight datagrams are lost. ``in<n>_tready`` falls within five ``core_clk`` edges of the fall of ``core_rst_n`` (two synchronizer flops and two register stages to the partitions) and stays 0 until the table is empty again. An APB access to a core-side register or to the table during the reset ends with ``apb_pslverr`` and no effect. ``ID`` stays readable.
+- A core reset alone returns every core register, counter and pipeline to its reset state and empties the table. In-flight datagrams are lost. ``in<n>_tready`` falls within five ``core_clk`` edges of the fall of ``core_rst_n`` (two synchronizer flops and two register stages to the partitions) and stays 0 until the table is empty again. An APB access to a core-side register or to the table during the reset ends with ``apb_pslverr`` and no effect. The APB side learns of the reset through two ``apb_pclk`` flops, so an access in progress when ``core_rst_n`` falls ends with ``apb_pslverr``, or normally when it ends within four ``apb_pclk`` periods of the fall, and it may or may not have taken effect before the reset. ``ID`` stays readable.
 - An APB reset alone returns the APB slave to idle and abandons an access in flight. A write in flight may or may not take effect. Traffic continues, and the core-side registers keep their values.
 
 Each reset must be held low for at least 4 ``apb_pclk`` periods (40 ns). The
@@ -474,9 +487,11 @@ minimum input delay of 20 ps, and the driver holds its outputs 20 ps or more
 after its own mean arrival (a minimum output delay of -20 ps). The partitions'
 own timing gives their outputs 33 to 40 ps there at the fast corner (run r16),
 and the flat timing run checks each pair in both modes. Pins that face the
-top's own ports (``in_*``, ``out_*``, ``in_tready``, ``out_tready``, scan)
-keep a minimum of 0, as those ports do, so their hold is paid inside the
-partition and nowhere else.
+top's own ports (``out_*``, ``in_tready``, scan) keep a minimum of 0, as those
+ports do, so their hold is paid inside the partition and nowhere else. The
+lane's ``in_*`` inputs and ``out_tready`` face the top's ports too, but take a
+minimum of -30 ps in ``func``, so that their hold is repaired inside the lane
+and not again at the top. In ``shift`` they keep a minimum of 0.
 
 The reset register for each partition stands beside its ``rst_n`` pin in the
 top, so the 300 ps leave the rest of the cycle for the reset's fan-out inside
