@@ -8,10 +8,6 @@ create_clock -name apb_pclk -period 10000 [get_ports apb_pclk]
 set_clock_uncertainty -setup 27 [get_clocks apb_pclk]
 set_clock_uncertainty -hold 8 [get_clocks apb_pclk]
 
-# SCAN MODE
-# Shift holds scan_en high for the whole pattern load, so the scan muxes and clock gates are fixed.
-set_case_analysis 1 [get_ports scan_en]
-
 # CLOCK CROSSINGS
 # apb_pclk and core_clk are asynchronous, and every crossing goes through a synchronizer or a
 # handshake that holds its data stable behind one. Each crossing is bounded to 800 ps, under
@@ -42,6 +38,18 @@ set_input_delay {*}$core_outside -max 5000 $data_inputs
 set_input_delay {*}$core_outside -min 0 $data_inputs
 set_output_delay {*}$core_outside -max 5000 $data_outputs
 set_output_delay {*}$core_outside -min 0 $data_outputs
+
+# SCAN ENABLE
+# scan_en switches the scan multiplexers and clock gates of both domains, so it is timed against
+# each domain's clock with the shift budget. The two input delays describe one signal as each
+# domain sees it, so a path that starts under one clock's delay and ends in the other domain is
+# not a transfer between the clocks and does not take their 800 ps bound.
+set_input_delay {*}$core_outside -max 5000 [get_ports scan_en]
+set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+set_input_delay {*}$apb_outside -max 5000 [get_ports scan_en] -add_delay
+set_input_delay {*}$apb_outside -min 0 [get_ports scan_en] -add_delay
+set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks apb_pclk]
+set_false_path -from [get_clocks apb_pclk] -through [get_ports scan_en] -to [get_clocks core_clk]
 
 # APB AND ITS SCAN CHAIN, NORTH
 # Chain 7 holds the APB domain and shifts on apb_pclk.

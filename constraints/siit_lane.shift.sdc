@@ -3,10 +3,6 @@ create_clock -name core_clk -period 10000 [get_ports core_clk]
 set_clock_uncertainty -setup 27 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
-# SCAN MODE
-# Shift holds scan_en high for the whole pattern load, so the scan muxes and clock gates are fixed.
-set_case_analysis 1 [get_ports scan_en]
-
 # ON-CHIP VARIATION
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
@@ -27,8 +23,10 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
 # ALL PORTS
-# Minimum delays as in the functional mode: 20 ps each way on pins that face another partition
-# or a register of the top, 0 on those that face the top's own ports.
+# scan_en is a data input like the others, because its change between shift and capture reaches
+# every scan multiplexer and clock gate. Minimum delays are 20 ps each way on pins that face
+# another partition or a register of the top, and 0 on the others, the ingress pins and
+# out_tready included (-30 ps in the functional mode).
 set partition_hold 20
 set_input_delay {*}$outside -max 4000 [all_inputs -no_clocks]
 set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]

@@ -32,8 +32,9 @@ set outside [at_mean_arrival core_clk]
 # Pins that face another partition's port register or a register of the top take a minimum
 # delay of 20 ps each way, from the mean clock arrival on both sides. Each driver's own check
 # holds its outputs 20 ps or more after its mean arrival (its minimum output delay of -20), and
-# the receiver repairs hold against that. The flat timing run checks each pair. Pins that face
-# the top's own ports keep a minimum of 0, as those ports do.
+# the receiver repairs hold against that. The flat timing run checks each pair. The outputs
+# that face the top's own ports (in_tready and the egress) keep a minimum of 0, as those ports
+# do, and the inputs from them take -30 ps, below.
 set partition_hold 20
 
 # The ingress pins face the top's input ports, which are timed from the top's mean arrival with

@@ -51,7 +51,7 @@ ports                                dir   clock     max in ``func``  min   ``sh
 ``out<n>_tready``                    in    core_clk  400 ps (45%)     0     5 ns
 APB inputs                           in    apb_pclk  5 ns (50%)       0     5 ns
 APB outputs                          out   apb_pclk  5 ns (50%)       0     5 ns
-``scan_en``                          in    core_clk  400 ps (45%)     0     held at 1
+``scan_en``                          in    both      held at 0        0     5 ns
 ``scan_in`` but bit 7                in    core_clk  400 ps (45%)     0     5 ns
 ``scan_out`` but bit 7               out   core_clk  355 ps (40%)     0     5 ns
 ``scan_in[7]``, ``scan_out[7]``      both  apb_pclk  5 ns (50%)       0     5 ns
@@ -60,7 +60,9 @@ APB outputs                          out   apb_pclk  5 ns (50%)       0     5 ns
 
 Shares are of the clock period in ``func`` (888.9 ps for ``core_clk``, 10 ns
 for ``apb_pclk``). In ``shift`` both clocks run at 10 ns. In ``func``
-``scan_en`` must be 0.
+``scan_en`` must be 0. It is timed in ``shift`` alone, against both clocks,
+because its change between shift and capture reaches the scan multiplexers and
+clock gates of both domains.
 
 Every budget counts from the mean arrival of the clock at the block's
 registers, not from its clock pin. The chip should therefore clock the
@@ -156,8 +158,10 @@ file                         content
 ===========================  ===================================================================
 ``LEVEL.gds``                layout
 ``LEVEL.lef``                LEF abstract
-``LEVEL.CORNER.lib``         timing view, written in a session of its own corner from the
-                             constraints without their driving cells
+``LEVEL.CORNER.lib``         timing view of ``func``, written in a session of its own corner
+                             from the constraints without their driving cells
+``LEVEL.CORNER.shift.lib``   timing view of ``shift``, written in the same way, with the arcs
+                             of ``scan_en``
 ``LEVEL.v``                  routed netlist
 ``LEVEL.CORNER.spef``        the sign-off run's extraction at the corner
 ``LEVEL.MODE.sdc``           the constraints of the mode as read on the routed layout, with the

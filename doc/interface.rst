@@ -26,7 +26,7 @@ port                      dir  edge   function                              budg
 ``apb_pready``            out  north  APB ready                             5 ns
 ``apb_prdata[31:0]``      out  north  APB read data                         5 ns
 ``apb_pslverr``           out  north  APB error                             5 ns
-``scan_en``               in   north  scan shift enable                     400 ps
+``scan_en``               in   north  scan shift enable                     5 ns in ``shift``
 ``scan_in[79:0]``         in   north  scan chain inputs                     400 ps, bit 7 5 ns
 ``scan_out[79:0]``        out  north  scan chain outputs                    355 ps, bit 7 5 ns
 ``in<n>_tdata[511:0]``    in   west   ingress data                          400 ps
@@ -43,8 +43,9 @@ port                      dir  edge   function                              budg
 ``out<n>_tready``         in   east   egress ready                          400 ps
 ========================  ===  =====  ====================================  =================
 
-In mode ``shift``, which holds ``scan_en`` at 1, every other port but the
-clocks and resets has a budget of 5 ns. Bit 7 of ``scan_in`` and ``scan_out``
+In mode ``shift`` every port but the clocks and resets has a budget of 5 ns.
+``scan_en`` is held at 0 in ``func`` and timed in ``shift`` alone, against
+both clocks. Bit 7 of ``scan_in`` and ``scan_out``
 is timed against ``apb_pclk`` in both modes, like the APB ports, and the other
 stream and scan ports against ``core_clk``.
 

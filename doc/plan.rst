@@ -454,8 +454,10 @@ apb_pclk  ``apb_pclk``  10 ns, asynchronous    10 ns
 
 Setup uncertainty is 27 ps and hold uncertainty 8 ps on both clocks in both
 modes. OCV is a 5% derate on cells and nets, and 10% on the SRAMs, whose views
-are typical only. In ``shift``, ``scan_en`` is 1 by case analysis and every
-port is timed against the 10 ns clock. The partitions see ``core_clk`` only.
+are typical only. In ``func``, ``scan_en`` is 0 by case analysis. In
+``shift`` every port is timed against the 10 ns clock, ``scan_en`` included,
+so that its change between shift and capture is timed to every scan
+multiplexer and clock gate. The partitions see ``core_clk`` only.
 The APB logic and every clock-domain crossing live in the top.
 
 Partition port budgets
@@ -476,7 +478,7 @@ both       ``rst_n`` input                               300 ps
 map        ``lkq<n>_*`` inputs, ``hst_*`` inputs         600 ps
 map        ``lkq<n>_credit``, ``lkr01_*``, ``lkr23_*``,  600 ps
            ``hst_*`` and ``evt_*`` outputs
-both       ``scan_en``, ``scan_in``, ``scan_out``        600 ps
+both       ``scan_in``, ``scan_out``                     600 ps
 both       every port in ``shift``                       4 ns
 =========  ============================================  ======
 

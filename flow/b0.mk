@@ -60,6 +60,15 @@ $(B0_DIR)/$(1)/$(1).%.lib: $(B0_DIR)/$(1)/final.odb $(B0_DIR)/$(1)/final.spef $(
 		$$(PNR) -threads $$(LAYOUT_THREADS) -no_splash -exit flow/common/abstract.tcl \
 		> $(B0_DIR)/$(1)/abstract_$$*.log 2>&1 || { tail -30 $(B0_DIR)/$(1)/abstract_$$*.log; exit 1; }
 
+$(B0_DIR)/$(1)/views_shift.sdc: $$(call stamped,constraints/$(1).shift.sdc)
+	@mkdir -p $$(@D)
+	sed '/^set_driving_cell/d' constraints/$(1).shift.sdc > $$@
+
+$(B0_DIR)/$(1)/$(1).%.shift.lib: $(B0_DIR)/$(1)/final.odb $(B0_DIR)/$(1)/final.spef $(B0_DIR)/$(1)/views_shift.sdc $$(call stamped,flow/common/abstract.tcl)
+	$$(call layout_env,$(1)) BUILD_DIR=$(B0_DIR)/$(1) SDC_FILE=$(B0_DIR)/$(1)/views_shift.sdc VIEW_CORNER=$$* VIEW_MODE=shift CORNERS=$$* $$(layout_pin) \
+		$$(PNR) -threads $$(LAYOUT_THREADS) -no_splash -exit flow/common/abstract.tcl \
+		> $(B0_DIR)/$(1)/abstract_$$*_shift.log 2>&1 || { tail -30 $(B0_DIR)/$(1)/abstract_$$*_shift.log; exit 1; }
+
 eco-$(1): $(B0_DIR)/$(1)/final.odb $(B0_DIR)/$(1)/final.gds
 views-b0-$(1): $$(foreach corner,$$(VIEW_CORNERS),$(B0_DIR)/$(1)/$(1).$$(corner).lib) $(B0_DIR)/$(1)/$(1).lef
 
@@ -101,6 +110,16 @@ $(B0_DIR)/siit/siit.%.lib: $(B0_TOP_FILES) $(B0_DIR)/siit/views.sdc $(call stamp
 		> $(B0_DIR)/siit/abstract_$*.log 2>&1 || { tail -30 $(B0_DIR)/siit/abstract_$*.log; exit 1; }
 
 views-b0-siit: $(foreach corner,$(VIEW_CORNERS),$(B0_DIR)/siit/siit.$(corner).lib) $(B0_DIR)/siit/siit.lef
+
+$(B0_DIR)/siit/views_shift.sdc: $(call stamped,constraints/siit.shift.sdc)
+	@mkdir -p $(@D)
+	sed '/^set_driving_cell/d' constraints/siit.shift.sdc > $@
+
+$(B0_DIR)/siit/siit.%.shift.lib: $(B0_TOP_FILES) $(B0_DIR)/siit/views_shift.sdc $(call stamped,flow/common/abstract.tcl) \
+		$(foreach block,$(PARTITIONS),$(B0_DIR)/$(block)/$(block).lef $(B0_DIR)/$(block)/$(block).%.shift.lib)
+	$(call layout_env,siit) BUILD_ROOT=$(B0_DIR) BUILD_DIR=$(B0_DIR)/siit SDC_FILE=$(B0_DIR)/siit/views_shift.sdc VIEW_CORNER=$* VIEW_MODE=shift CORNERS=$* \
+		$(layout_pin) $(PNR) -threads $(LAYOUT_THREADS) -no_splash -exit flow/common/abstract.tcl \
+		> $(B0_DIR)/siit/abstract_$*_shift.log 2>&1 || { tail -30 $(B0_DIR)/siit/abstract_$*_shift.log; exit 1; }
 
 .PHONY: views-b0-siit
 

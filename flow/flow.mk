@@ -139,6 +139,21 @@ $(2)/$(1)/$(1).%.lib: $(2)/$(1)/final.odb $(2)/$(1)/final.spef $(2)/$(1)/views.s
 
 views-$(1)$(4): $$(foreach corner,$$(VIEW_CORNERS),$(2)/$(1)/$(1).$$(corner).lib) $(2)/$(1)/$(1).lef
 .PHONY: views-$(1)$(4)
+
+# The shift mode's views, for the chip's scan timing: scan_en is timed there and not in the
+# functional views, where it is held at 0. The top's own layout reads only the functional ones.
+$(2)/$(1)/views_shift.sdc: $$(call stamped,constraints/$(1).shift.sdc)
+	@mkdir -p $$(@D)
+	sed '/^set_driving_cell/d' constraints/$(1).shift.sdc > $$@
+
+$(2)/$(1)/$(1).%.shift.lib: $(2)/$(1)/final.odb $(2)/$(1)/final.spef $(2)/$(1)/views_shift.sdc $$(call stamped,flow/common/abstract.tcl) \
+		$$(if $$(filter siit,$(1)),$$(foreach block,$$(PARTITIONS),$(2)/$$(block)/$$(block).%.shift.lib))
+	$$(call layout_env,$(1),$(2),$(3)) SDC_FILE=$(2)/$(1)/views_shift.sdc VIEW_CORNER=$$* VIEW_MODE=shift CORNERS=$$* $$(layout_pin) \
+		$$(PNR) -threads $$(LAYOUT_THREADS) -no_splash -exit flow/common/abstract.tcl \
+		> $(2)/$(1)/abstract_$$*_shift.log 2>&1 || { tail -30 $(2)/$(1)/abstract_$$*_shift.log; exit 1; }
+
+shift-views-$(1)$(4): $$(foreach corner,$$(VIEW_CORNERS),$(2)/$(1)/$(1).$$(corner).shift.lib)
+.PHONY: shift-views-$(1)$(4)
 endef
 $(foreach block,$(PARTITIONS),$(eval $(call view_rules,$(block),build,$(block))))
 

@@ -1,7 +1,7 @@
 # HAND-OFF VIEWS
 # make handoff writes one folder for each revision and level, build/handoff/REVISION/LEVEL (A0,
 # B0, and 1250 for the 1.25 GHz speed grade):
-# GDS, LEF abstract, Liberty at each corner, routed netlist, SPEF at each corner, SDC of each
+# GDS, LEF abstract, Liberty at each corner in each mode, routed netlist, SPEF at each corner, SDC of each
 # mode and the spare-cell report. The SPEF files are those of the level's sign-off run, one for
 # each corner (the kit has one set of RC rules, so they hold the same parasitics), so make
 # signoff comes first.
@@ -41,7 +41,8 @@ $(HANDOFF_DIR)/$(1)/$(2)/$(2).spares.txt: $(call revision_build,$(1))/$(2)/final
 # The views of the routed layout and the sign-off run's parasitics, copied under the level's name
 $(HANDOFF_DIR)/$(1)/$(2)/views.done: $(call revision_build,$(1))/$(2)/final.gds \
 		$(call revision_build,$(1))/$(2)/$(2).lef \
-		$(foreach corner,$(VIEW_CORNERS),$(call revision_build,$(1))/$(2)/$(2).$(corner).lib) \
+		$(foreach corner,$(VIEW_CORNERS),$(call revision_build,$(1))/$(2)/$(2).$(corner).lib \
+			$(call revision_build,$(1))/$(2)/$(2).$(corner).shift.lib) \
 		$(call revision_build,$(1))/$(2)/final.v
 	@mkdir -p $$(@D)
 	@for tag in $(SIGNOFF_CORNER_TAGS); do \
@@ -54,6 +55,7 @@ $(HANDOFF_DIR)/$(1)/$(2)/views.done: $(call revision_build,$(1))/$(2)/final.gds 
 	for pair in $(join $(addsuffix :,$(VIEW_CORNERS)),$(SIGNOFF_CORNER_TAGS)); do \
 		corner=$$$${pair%%:*}; tag=$$$${pair##*:}; \
 		cp -L $(call revision_build,$(1))/$(2)/$(2).$$$$corner.lib $$(@D)/$(2).$$$$corner.lib && \
+		cp -L $(call revision_build,$(1))/$(2)/$(2).$$$$corner.shift.lib $$(@D)/$(2).$$$$corner.shift.lib && \
 		cp -L $(call revision_signoff,$(1),$(2))/parasitics/$$$$tag.spef $$(@D)/$(2).$$$$corner.spef || exit 1; \
 	done
 	@touch $$@

@@ -55,9 +55,10 @@ proc split_supply_pins {lef_file layer segment} {
   close $handle
   puts "supply pin pieces on $layer: $pieces"
 }
-# Written with the slow view; the layout is the same at every corner
+# Written with the slow functional view; the layout is the same at every corner and mode
 set corner $::env(VIEW_CORNER)
-if {$corner eq "slow"} {
+set view_mode [expr {[info exists ::env(VIEW_MODE)] ? $::env(VIEW_MODE) : "func"}]
+if {$corner eq "slow" && $view_mode eq "func"} {
   write_abstract_lef -bloat_occupied_layers $::env(BUILD_DIR)/$design.lef
   if {$level_kind eq "partition"} {
     split_supply_pins $::env(BUILD_DIR)/$design.lef $supply_pin_layer $supply_pin_segment
@@ -67,4 +68,9 @@ if {$corner eq "slow"} {
 # TIMING VIEW
 report_worst_slack -max
 report_worst_slack -min
-write_timing_model -library_name ${design}_$corner -cell_name $design $::env(BUILD_DIR)/$design.$corner.lib
+if {$view_mode eq "func"} {
+  write_timing_model -library_name ${design}_$corner -cell_name $design $::env(BUILD_DIR)/$design.$corner.lib
+} else {
+  write_timing_model -library_name ${design}_${corner}_$view_mode -cell_name $design \
+    $::env(BUILD_DIR)/$design.$corner.$view_mode.lib
+}

@@ -40,8 +40,13 @@ foreach corner $flow_corners {
   foreach master $macro_masters {
     read_corner_liberty $corner $platform/lib/NLDM/$master.lib
   }
+  # A view of the shift mode reads the partitions' views of that mode
   foreach block $block_masters {
-    read_corner_liberty $corner $::env(BUILD_ROOT)/$block/$block.$corner.lib
+    if {[info exists ::env(VIEW_MODE)] && $::env(VIEW_MODE) ne "func"} {
+      read_corner_liberty $corner $::env(BUILD_ROOT)/$block/$block.$corner.$::env(VIEW_MODE).lib
+    } else {
+      read_corner_liberty $corner $::env(BUILD_ROOT)/$block/$block.$corner.lib
+    }
   }
 }
 
