@@ -145,7 +145,7 @@ signoff-siit: build/siit/final.gds signoff/siit.power.toml signoff-siit_lane sig
 signoff/siit.power.toml: build/siit/final.def $(call stamped,scripts/bump_sources.py)
 	python3 scripts/bump_sources.py $< --out $@
 
-own-checks: $(addprefix check-targets-,$(LEVELS)) check-totals flat-timing scan-shift xcheck
+own-checks: $(addprefix check-targets-,$(LEVELS)) check-totals flat-timing scan-shift xcheck xcheck-netlist
 
 # With make -j the layouts and views build side by side, and then one sign-off runs at a time
 # (.WAIT), since a whole run of the command takes most of the machine's memory.
@@ -201,8 +201,10 @@ signoff-b0-siit_map: layouts-b0 signoff/siit_map_b0.toml
 signoff-b0-siit: layouts-b0 signoff/siit_b0.toml signoff/siit.power.toml signoff-b0-siit_lane signoff-b0-siit_map
 	signoff run signoff/siit_b0.toml $(SIGNOFF_FLAGS)
 
-# The stepping's own checks: GDS comparison below M1 and inside cells, and the spare reports
-own-checks-b0: $(GDS_COMPARES) $(SPARE_REPORTS) $(SPARE_REPORTS_B0) flat-timing-b0 top-unchanged-b0
+# The stepping's own checks: GDS comparison below M1 and inside cells, the spare reports, and the
+# four-state run and scan shift on B0's routed netlists
+own-checks-b0: $(GDS_COMPARES) $(SPARE_REPORTS) $(SPARE_REPORTS_B0) flat-timing-b0 top-unchanged-b0 \
+	xcheck-netlist-b0 scan-shift-b0
 
 .PHONY: layouts-b0 own-checks-b0 $(addprefix signoff-b0-,$(LEVELS))
 

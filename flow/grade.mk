@@ -282,14 +282,14 @@ check-totals-$(GRADE):
 	@CHECK_PLAN="$(GRADE_PLAN)" $(call totals_check,$(foreach level,$(LEVELS),$(GRADE_DIR)/$(level)/final.odb)) \
 		> $(GRADE_CHECK_DIR)/totals.log 2>&1; status=$$?; cat $(GRADE_CHECK_DIR)/totals.log; exit $$status
 
-# The simulations write under build/sim, so they run one after another, in a make of their own
+# Each simulation writes in a folder of its own, so that it can run beside A0's and B0's
 GRADE_NETLISTS = $(foreach level,$(LEVELS),SIM_NETLIST_$(level)=$(GRADE_DIR)/$(level)/final.v)
 
 scan-shift-$(GRADE):
-	$(MAKE) scan-shift $(GRADE_NETLISTS)
+	$(MAKE) scan-shift $(GRADE_NETLISTS) SIM_DIR=$(GRADE_DIR)/sim_scan
 
 xcheck-netlist-$(GRADE):
-	$(MAKE) xcheck-netlist $(GRADE_NETLISTS)
+	$(MAKE) xcheck-netlist $(GRADE_NETLISTS) SIM_DIR=$(GRADE_DIR)/sim_xcheck
 
 equiv-$(GRADE): $(foreach level,$(LEVELS),equiv-$(level)_$(GRADE))
 

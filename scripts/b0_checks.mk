@@ -211,3 +211,16 @@ top-unchanged-fault: | $(B0_FAULT_DIR)
 	@echo "top-unchanged-fault: a moved component and a missing DEF both fail"
 
 .PHONY: top-unchanged-b0 top-unchanged-fault
+
+# FOUR-STATE RUN AND SCAN SHIFT ON B0'S ROUTED NETLISTS
+# A0's simulation rules with B0's netlists, each in a folder of its own, so that they can run
+# beside A0's and the grade's
+B0_NETLISTS = $(foreach level,$(LEVELS),SIM_NETLIST_$(level)=$(B0_BUILD)/$(level)/final.v)
+
+xcheck-netlist-b0:
+	$(MAKE) xcheck-netlist $(B0_NETLISTS) SIM_DIR=$(B0_BUILD)/sim_xcheck
+
+scan-shift-b0:
+	$(MAKE) scan-shift $(B0_NETLISTS) SIM_DIR=$(B0_BUILD)/sim_scan
+
+.PHONY: xcheck-netlist-b0 scan-shift-b0
