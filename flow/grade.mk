@@ -56,7 +56,7 @@ $(foreach level,$(LEVELS),$(eval $(call grade_synth_rules,$(level))))
 # The rules of A0's layout, in the grade's folder and with its settings; the targets carry the
 # grade's suffix (place-siit_lane_1250, final-siit_1250, views-siit_map_1250 and so on). A level
 # in HOLD_ECO_LEVELS finishes from its hold ECO (see below) instead of the routed stage.
-HOLD_ECO_LEVELS = siit_lane
+HOLD_ECO_LEVELS = siit_lane siit_map siit
 $(foreach level,$(PARTITIONS) siit,$(eval $(call layout_rules,$(level),$(GRADE_DIR),$(level)_$(GRADE),_$(GRADE),$(if $(filter $(level),$(HOLD_ECO_LEVELS)),eco))))
 $(foreach level,$(PARTITIONS) siit,$(eval $(call view_rules,$(level),$(GRADE_DIR),$(level)_$(GRADE),_$(GRADE))))
 

@@ -3,8 +3,8 @@
 # sign-off's, which times one corner a session on its own extraction, that read the grade lane's
 # ingress and scan ends up to 13 ps better, and sign-off found them 1.2 ps short. This stage
 # takes the ends that hold_ends.tcl found under the hold margin in sessions of one corner and one
-# mode on sign-off's extraction, and puts one buffer (eco_hold_cell) before each end whose setup
-# slack at the slow corner has room for it. Only the new cells are legalized, and only the nets
+# mode on sign-off's extraction, and puts one buffer (eco_hold_cell), or a chain where one is too
+# little, before each end whose setup slack at the slow corner has room for it. Only the new cells are legalized, and only the nets
 # that they split are routed again. Writes the eco stage.
 set flow_dir $::env(FLOW_DIR)
 source $flow_dir/$::env(LEVEL)/setup.tcl
@@ -17,8 +17,9 @@ read_db $::env(BUILD_DIR)/$::env(ECO_FROM).odb
 set ::clock_tree_built 1
 read_level_constraints $::env(SDC_FILE)
 
-if {![info exists eco_hold_cell] || ![info exists eco_setup_guard]} {
-  error "hold_eco: the level sets no eco_hold_cell or eco_setup_guard"
+if {![info exists eco_hold_cell] || ![info exists eco_hold_cell_ps] || ![info exists eco_setup_guard]
+    || ![info exists eco_hold_margin]} {
+  error "hold_eco: the level sets no eco_hold_cell, eco_hold_cell_ps, eco_hold_margin or eco_setup_guard"
 }
 set setup_guard_ps $eco_setup_guard
 
@@ -84,16 +85,23 @@ foreach pin [lsort [dict keys $hold_slack]] {
   lappend touched [$net getName]
   set box [[$iterm getInst] getBBox]
   set location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
-  set buffer [insert_buffer -buffer_cell $eco_hold_cell -load_pins $sta_pin -location $location \
-    -buffer_name hold$index -net_name hold_net_$index]
-  set inst [sta::sta_to_db_inst $buffer]
-  if {[$inst getName] ne "hold$index"} {
-    $inst rename hold$index
+
+  # An end further short than one cell takes a chain of them, each added next to the pin
+  set count [expr {max(1, int(ceil(($eco_hold_margin - $slack) / $eco_hold_cell_ps)))}]
+  set names {}
+  for {set link 0} {$link < $count} {incr link} {
+    set buffer [insert_buffer -buffer_cell $eco_hold_cell -load_pins $sta_pin -location $location \
+      -buffer_name hold$index -net_name hold_net_$index]
+    set inst [sta::sta_to_db_inst $buffer]
+    if {[$inst getName] ne "hold$index"} {
+      $inst rename hold$index
+    }
+    lappend inserted $inst
+    lappend touched [[[$inst findITerm A] getNet] getName] [[[$inst findITerm Y] getNet] getName]
+    lappend names hold$index
+    incr index
   }
-  lappend inserted $inst
-  lappend touched [[[$inst findITerm A] getNet] getName] [[[$inst findITerm Y] getNet] getName]
-  puts [format "hold ECO: %s at %.2f ps gets hold%d" $pin $slack $index]
-  incr index
+  puts [format "hold ECO: %s at %.2f ps gets %s" $pin $slack [join $names " "]]
 }
 puts "hold ECO: [llength $inserted] buffers, $skipped ends left for setup"
 

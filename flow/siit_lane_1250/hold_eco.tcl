@@ -6,7 +6,10 @@
 # (run r30). A last stage times one corner and one mode a session on sign-off's extraction of the
 # routed layout (in_tdata[44] read -1.46 ps there, -1.2 ps in sign-off) and puts one BUFx2, about
 # 8 ps at the fast corner, before each end under eco_hold_margin whose setup slack at the slow
-# corner is eco_setup_guard or more.
+# corner is eco_setup_guard or more. An end further short takes a chain of them: in shift, the
+# flops at the root of the scan_en net read about -31 ps, since scan_en was a constant to every
+# earlier stage.
 set eco_hold_cell BUFx2_ASAP7_75t_L
+set eco_hold_cell_ps 8
 set eco_hold_margin 2.5
 set eco_setup_guard 30
