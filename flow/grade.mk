@@ -67,7 +67,7 @@ $(foreach level,$(PARTITIONS) siit,$(eval $(call view_rules,$(level),$(GRADE_DIR
 # buffers those ends on the routed database and routes only the nets that it split
 # (flow/common/hold_eco.tcl). Settings: flow/LEVEL_1250/hold_eco.tcl.
 # $(1) level
-eco_sessions = fast.func fast.shift slow.func
+eco_sessions = fast.func fast.shift slow.func slow.shift
 define hold_eco_rules
 $(GRADE_DIR)/$(1)/eco_parasitics/parasitics/SS.spef: $(GRADE_DIR)/$(1)/route.odb signoff/$(1)_$(GRADE).toml
 	signoff run signoff/$(1)_$(GRADE).toml -D stage=route --only parasitics --out $(GRADE_DIR)/$(1)/eco_parasitics \
