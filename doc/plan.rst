@@ -401,11 +401,29 @@ Throughput
 ----------
 
 400GbE with 128-byte frames is 400e9 / ((128 + 20) x 8) = 337.84 Mpps, or
-0.3003 datagrams per cycle at 1.125 GHz. A lane accepts one beat per cycle and
-spends one output cycle per beat, plus one for each fragment header that
-cutting inserts. A 128-byte datagram takes two beats in and three out (156
-bytes), which allows 375 Mpps. Four lanes make 2.4 lookups per cycle at line
-rate (0.60 per lane) against four bank reads per cycle.
+0.3003 datagrams per cycle at 1.125 GHz. The requirement is that a lane
+accepts one beat per cycle and spends one output cycle per beat, plus one for
+each fragment header that cutting inserts.
+
+A0 and B0 meet it only for datagrams of three or more output beats, because a
+lane takes at least three cycles for every datagram. The egress prepares one
+datagram at a time (the next first beat is read, compared and flagged only
+after the current one has issued), and the lookup issues one key a cycle, two
+for every datagram. Back-to-back datagrams of one input beat therefore leave
+one every 3.00 cycles, which is 3.00 cycles per output beat at ``TL`` 40 and
+1.50 at ``TL`` 64 (testbench figure ``small_cycles_per_beat`` 3.00 against
+1.0, run r46), and a lane carries at most 375 Mpps of small datagrams. A
+128-byte datagram takes two beats in and three out (156 bytes), so line rate
+still holds at 375 Mpps.
+
+The 1.25 GHz speed grade meets the requirement for every size. Its lane cache
+answers both keys of a datagram in one cycle, and its egress holds two
+descriptors and issues a datagram straight from its prefetched first beat, so
+back-to-back one-beat datagrams leave one a cycle (``small_cycles_per_beat``
+1.00, run r47).
+
+Four lanes make 2.4 lookups per cycle at line rate (0.60 per lane) against
+four bank reads per cycle.
 
 Credits cover the lane's FIFO of 8 at the map's edge and return as a request
 leaves it. The credit loop is the same for the inner and the outer lanes,
