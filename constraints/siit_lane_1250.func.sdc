@@ -33,16 +33,21 @@ set outside [at_mean_arrival core_clk]
 # delay of 20 ps each way, from the mean clock arrival on both sides. Each driver's own check
 # holds its outputs 20 ps or more after its mean arrival (its minimum output delay of -20), and
 # the receiver repairs hold against that. The flat timing run checks each pair. The outputs
-# that face the top's own ports (in_tready and the egress) keep a minimum of 0, as those ports
-# do, and the inputs from them take -30 ps, below.
+# that face the top's own ports (in_tready and the egress) and out_tready keep a minimum of 0,
+# as those ports do, and the ingress pins take -30 ps, below.
 set partition_hold 20
 
 # The ingress pins face the top's input ports, which are timed from the top's mean arrival with
 # a minimum of 0. Against this partition's registers the top's clock path adds about 300 ps that
 # is not shared, whose derates cost 25 to 30 ps more than the partition sees alone (run r18:
-# 2,902 delay cells at the top on top of the lane's own). The ingress pins and out_tready take
-# a minimum of -30 ps, so that hold is paid here, beside the registers, and not again at the
-# top, where 96 ps of delay cells on out2_tready then cost the flat run 12.9 ps of setup.
+# 2,902 delay cells at the top on top of the lane's own). The ingress pins take a minimum of
+# -30 ps, so that hold is paid here, beside the registers, and not again at the top.
+#
+# out_tready keeps 0 in this build. It reaches the output stage's flags (east_flags, skid_flags)
+# on a short branch and on a long one that has 13 to 22 ps of setup left at the slow corner, and
+# at -30 ps those flags read up to 24.7 ps short of hold with no pin on the short branch able to
+# take a delay (run r47). The top's hold repair on out<n>_tready, which already puts about
+# 100 ps there, covers the rest, and the flat run checks the pair.
 set top_port_hold 30
 
 # INGRESS, WEST
@@ -55,7 +60,7 @@ set_output_delay {*}$outside -min 0 [get_ports in_tready]
 set_output_delay {*}$outside -max 455 [get_ports {out_tdata out_tkeep out_tlast out_tvalid out_exc_valid out_exc_code}]
 set_output_delay {*}$outside -min 0 [get_ports {out_tdata out_tkeep out_tlast out_tvalid out_exc_valid out_exc_code}]
 set_input_delay {*}$outside -max 500 [get_ports out_tready]
-set_input_delay {*}$outside -min -$top_port_hold [get_ports out_tready]
+set_input_delay {*}$outside -min 0 [get_ports out_tready]
 
 # LOOKUP, MAP-FACING
 set_output_delay {*}$outside -max 600 [get_ports {lkq_valid lkq_key lkq_tag}]

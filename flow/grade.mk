@@ -93,7 +93,9 @@ $(GRADE_DIR)/$(1)/eco.v $(GRADE_DIR)/$(1)/eco.def: $(GRADE_DIR)/$(1)/eco.odb
 
 $(GRADE_DIR)/$(1)/eco.odb: $(GRADE_DIR)/$(1)/route.odb $$(foreach session,$$(eco_sessions),$(GRADE_DIR)/$(1)/eco_ends.$$(session).tsv) \
 		$$(call stamped,flow/common/hold_eco.tcl flow/$(1)_$(GRADE)/hold_eco.tcl)
-	$$(call layout_run,$(1),hold_eco,CORNERS=fast ECO_FROM=route \
+	$$(call layout_run,$(1),hold_eco,CORNERS="slow fast" ECO_FROM=route \
+		ECO_SPEF_SLOW=$(GRADE_DIR)/$(1)/eco_parasitics/parasitics/SS.spef \
+		ECO_SPEF_FAST=$(GRADE_DIR)/$(1)/eco_parasitics/parasitics/FF.spef \
 		ECO_ENDS_FILES="$$(foreach session,$$(eco_sessions),$(GRADE_DIR)/$(1)/eco_ends.$$(session).tsv)",$(GRADE_DIR),$(1)_$(GRADE))
 	@grep '^hold ECO: [0-9]* buffers' $(GRADE_DIR)/$(1)/hold_eco.log
 

@@ -4,8 +4,9 @@
 # ingress and scan ends up to 13 ps better, and sign-off found them 1.2 ps short. This stage
 # takes the ends that hold_ends.tcl found under the hold margin in sessions of one corner and one
 # mode on sign-off's extraction, and puts one buffer (eco_hold_cell), or a chain where one is too
-# little, before each end whose setup slack at the slow corner has room for it. Only the new cells are legalized, and only the nets
-# that they split are routed again. Writes the eco stage.
+# little, before each end whose setup slack at the slow corner has room for it, and before a pin
+# on a branch of the short path for an end that has no room. Only the new cells are legalized,
+# and only the nets that they split are routed again. Writes the eco stage.
 set flow_dir $::env(FLOW_DIR)
 source $flow_dir/$::env(LEVEL)/setup.tcl
 source $flow_dir/common/procs.tcl
@@ -15,11 +16,18 @@ source $flow_dir/$::env(LEVEL)/hold_eco.tcl
 
 read_db $::env(BUILD_DIR)/$::env(ECO_FROM).odb
 set ::clock_tree_built 1
+# Both corners on sign-off's extraction of the routed layout, read before the constraints
+if {$flow_corners ne {slow fast}} {
+  error "hold_eco: the corners slow and fast in one session, not $flow_corners"
+}
+read_spef -corner slow $::env(ECO_SPEF_SLOW)
+read_spef -corner fast $::env(ECO_SPEF_FAST)
 read_level_constraints $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
 
-if {![info exists eco_hold_cell] || ![info exists eco_hold_cell_ps] || ![info exists eco_setup_guard]
-    || ![info exists eco_hold_margin]} {
-  error "hold_eco: the level sets no eco_hold_cell, eco_hold_cell_ps, eco_hold_margin or eco_setup_guard"
+if {![info exists eco_hold_cell] || ![info exists eco_hold_cell_ps] || ![info exists eco_hold_cell_slow_ps]
+    || ![info exists eco_setup_guard] || ![info exists eco_hold_margin]} {
+  error "hold_eco: the level sets no eco_hold_cell, eco_hold_cell_ps, eco_hold_cell_slow_ps, eco_hold_margin or eco_setup_guard"
 }
 set setup_guard_ps $eco_setup_guard
 
@@ -68,26 +76,14 @@ set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
 set index 900000
 set inserted {}
 set touched {}
-set skipped 0
-foreach pin [lsort [dict keys $hold_slack]] {
-  set slack [dict get $hold_slack $pin]
-  if {[dict exists $setup_slack $pin] && [dict get $setup_slack $pin] < $setup_guard_ps} {
-    puts [format "hold ECO: %s left at %.2f ps, since its setup slack is %.2f ps" $pin $slack [dict get $setup_slack $pin]]
-    incr skipped
-    continue
-  }
-  set sta_pin [get_pins [string map {[ \\[ ] \\]} $pin]]
-  if {[llength $sta_pin] != 1} {
-    error "hold_eco: no single pin $pin"
-  }
+
+# A chain of count cells before one input pin, each added next to the pin
+proc insert_chain {sta_pin count} {
+  global dbu index inserted touched eco_hold_cell
   set iterm [sta::sta_to_db_pin $sta_pin]
-  set net [$iterm getNet]
-  lappend touched [$net getName]
+  lappend touched [[$iterm getNet] getName]
   set box [[$iterm getInst] getBBox]
   set location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
-
-  # An end further short than one cell takes a chain of them, each added next to the pin
-  set count [expr {max(1, int(ceil(($eco_hold_margin - $slack) / $eco_hold_cell_ps)))}]
   set names {}
   for {set link 0} {$link < $count} {incr link} {
     set buffer [insert_buffer -buffer_cell $eco_hold_cell -load_pins $sta_pin -location $location \
@@ -101,7 +97,67 @@ foreach pin [lsort [dict keys $hold_slack]] {
     lappend names hold$index
     incr index
   }
+  return $names
+}
+
+proc chain_length {slack} {
+  global eco_hold_margin eco_hold_cell_ps
+  expr {max(1, int(ceil(($eco_hold_margin - $slack) / $eco_hold_cell_ps)))}
+}
+
+# ENDS WITH ROOM FOR SETUP
+set short_of_setup {}
+foreach pin [lsort [dict keys $hold_slack]] {
+  set slack [dict get $hold_slack $pin]
+  if {[dict exists $setup_slack $pin] && [dict get $setup_slack $pin] < $setup_guard_ps} {
+    dict set short_of_setup $pin $slack
+    continue
+  }
+  set sta_pin [get_pins [string map {[ \\[ ] \\]} $pin]]
+  if {[llength $sta_pin] != 1} {
+    error "hold_eco: no single pin $pin"
+  }
+  set names [insert_chain $sta_pin [chain_length $slack]]
   puts [format "hold ECO: %s at %.2f ps gets %s" $pin $slack [join $names " "]]
+}
+
+# ENDS WITHOUT ROOM FOR SETUP
+# Where the end itself has too little setup slack, the short path often reaches it through a
+# branch that the long path does not take (the lane's out_tready joins its flags' logic at two
+# depths). The chain then goes before the input pin nearest the end, on the worst hold path of
+# the fast corner, whose setup slack at the slow corner keeps eco_setup_guard after the chain,
+# and the end is timed again for its next path, a few rounds at most.
+set skipped 0
+dict for {pin slack} $short_of_setup {
+  set sta_end [get_pins [string map {[ \\[ ] \\]} $pin]]
+  if {[llength $sta_end] != 1} {
+    error "hold_eco: no single pin $pin"
+  }
+  for {set round 1} {$round <= 4} {incr round} {
+    set path [lindex [find_timing_paths -to $sta_end -path_delay min -corner fast] 0]
+    set slack [expr {[get_property $path slack]}]
+    if {$slack >= $eco_hold_margin} break
+    set count [chain_length $slack]
+    set chosen {}
+    foreach point [lreverse [lrange [get_property $path points] 0 end-1]] {
+      set candidate [get_property $point pin]
+      if {[get_property $candidate direction] ne "input" || [get_property $candidate is_port]} continue
+      set room [expr {[get_property $candidate slack_max] - $count * $eco_hold_cell_slow_ps}]
+      if {$room >= $setup_guard_ps} {
+        set chosen $candidate
+        break
+      }
+    }
+    if {$chosen eq {}} break
+    set names [insert_chain $chosen $count]
+    puts [format "hold ECO: %s at %.2f ps gets %s before %s" $pin $slack [join $names " "] [get_full_name $chosen]]
+  }
+  set path [lindex [find_timing_paths -to $sta_end -path_delay min -corner fast] 0]
+  set slack [expr {[get_property $path slack]}]
+  if {$slack < $eco_hold_margin} {
+    puts [format "hold ECO: %s left at %.2f ps, since no pin on its path has room for setup" $pin $slack]
+    incr skipped
+  }
 }
 puts "hold ECO: [llength $inserted] buffers, $skipped ends left for setup"
 

@@ -20,7 +20,31 @@ set ::clock_tree_built 1
 read_spef $::env(ECO_SPEF)
 read_level_constraints $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
-check_constraints
+
+# The checks of check_constraints, but for the unread input pins that the level names in
+# eco_unread_ports (the top's apb_paddr[1:0]), which end at their port buffers once routed
+with_output_to_variable report {check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks}
+puts $report
+set unread [expr {[info exists eco_unread_ports] ? $eco_unread_ports : {}}]
+set untimed {}
+set listing 0
+foreach line [split $report \n] {
+  if {[regexp {^Warning: There (is|are) [0-9]+ unconstrained endpoints?\.} $line]} {
+    set listing 1
+    continue
+  }
+  if {[regexp {^Warning: } $line]} {
+    error "hold_ends: $line"
+  }
+  if {$listing && [regexp {^\s+(\S+)$} $line -> name]} {
+    if {$name ni $unread} { lappend untimed $name }
+    continue
+  }
+  set listing 0
+}
+if {[llength $untimed]} {
+  error "hold_ends: untimed endpoints [join $untimed { }]"
+}
 
 if {![info exists eco_hold_margin] || ![info exists eco_setup_guard]} {
   error "hold_ends: the level sets no eco_hold_margin or eco_setup_guard"

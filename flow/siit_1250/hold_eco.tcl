@@ -5,5 +5,9 @@
 # routed 1.125 GHz top read -2.1 ps of hold from it to a counter flop.
 set eco_hold_cell BUFx2_ASAP7_75t_L
 set eco_hold_cell_ps 8
+set eco_hold_cell_slow_ps 14
 set eco_hold_margin 2.5
 set eco_setup_guard 30
+
+# Unread inputs: every register is a word, so the byte address bits are not decoded
+set eco_unread_ports {apb_paddr[0] apb_paddr[1]}

@@ -5,5 +5,6 @@
 # routed 1.125 GHz map read -32 ps of hold on the flop at the root of its scan_en net.
 set eco_hold_cell BUFx2_ASAP7_75t_L
 set eco_hold_cell_ps 8
+set eco_hold_cell_slow_ps 14
 set eco_hold_margin 2.5
 set eco_setup_guard 30
