@@ -259,10 +259,12 @@ flat-timing-$(GRADE):
 # grade's RTL.
 GRADE_CHECK_DIR = $(GRADE_DIR)/checks
 
-# Planned placed cells of the grade, by scripts/cell_plan.tcl (BUILD_ROOT=build/g1250) on the
-# grade's first routed layouts, run r25: each level's logic at its synthesized count at 800 ps,
-# the other kinds as measured there, and hold repair at 5% of the level's placed cells
-GRADE_PLAN = siit_lane 51583 4 siit_map 26498 1 siit 20554 1
+# Planned placed cells of the grade, by scripts/cell_plan.tcl (BUILD_ROOT=build/g1250): each
+# level's logic at its synthesized count at 800 ps, the other kinds as measured on a routed
+# layout, and hold repair at 5% of the level's placed cells. The map and the top are planned on
+# the grade's first routed layouts (run r25), the lane on its layout with the small-datagram
+# rate (run r47), whose logic is 2,453 cells more than B0's.
+GRADE_PLAN = siit_lane 55253 4 siit_map 26498 1 siit 20554 1
 
 define grade_check_rules
 check-targets-$(1)_$(GRADE):
