@@ -172,3 +172,45 @@ record says how each run came out.
      - high
      - The grade's flow times outputs, joint inputs and extraction as sign-off does, and reads the constraints again on each stage's wires.
      - Run r42 (every class within 1.2 ps in sessions set up as sign-off's, the binding checks within 1.1 ps in the flow's own sessions) and run r43 (the grade rebuilt on that flow).
+
+Small datagrams in the grade's lane
+-----------------------------------
+
+The grade lane's change for small datagrams (two lookup ports on the cache,
+two descriptors and a second prefetch in the egress) was read against the
+requirements and the specification by a reviewer with no part in it, who
+worked cases through it in simulation on the grade's RTL. No output was
+wrong in any case (the bench, 73 seeds of mixed traffic, core resets, the
+credit loop with both keys missing, the latency bound). The faults are of
+rate alone. R1 to R4 are open: the mends were tried in simulation only, and
+none is in the layout of run r47.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 28 26
+
+   * - row
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - R1
+     - 600 back-to-back TL 40 datagrams with DF set, both keys cached, and one to five cycles of ``out_tready`` low, or one TTL 1 datagram (code 5), at datagram 100. The lane drops from 1.00 to 2.00 cycles per output beat for the rest of the stream: the descriptors behind the stall go through the header store, which gives one every two cycles and never drains while input comes at one a cycle.
+     - high
+     - Open. Read the next stored record while the current descriptor pops, and do not store a datagram that is next behind a head popping now (1.04 over the disturbed 100 beats, then 1.00, in simulation).
+     - None in the locked testbench, whose rate run starts from an empty lane; shown by a directed run in review.
+   * - R2
+     - One-beat datagrams with code 5 or code 2 alternating with translated TL 40 datagrams: 1.74 cycles per output beat (B0 2.99). Same cause as R1.
+     - medium
+     - Open, with R1's fix (1.00 in simulation).
+     - As R1.
+   * - R3
+     - The prefetch takes a one-beat datagram of up to 44 bytes as one output window, whatever its fragment header and code. TL 37 to 44 with MF set leaves in two windows, and each second prefetch is dropped and read again (1.50 cycles per output beat, as B0). One-beat coded datagrams of 45 to 64 bytes (ICMP, TL 64) leave in one window but are not taken as short (1.99).
+     - medium
+     - Open. Decide the flag on output windows, computed by the header check and carried in the end record (1.00 in simulation with the flag chosen at issue).
+     - As R1.
+   * - R4
+     - A one-beat datagram followed by a longer one costs a cycle: 40 then 64 or 100 bytes 1.33, 40, 40, 100 bytes 1.25, 40 then a cut 200 (MTU 120) 1.20. The continuation read of the longer datagram takes the one FIFO read port, and the free cycle before it cannot prefetch, since a second beat would find the one held first-beat register full.
+     - medium
+     - Open. Hold two prefetched first beats, as there are two descriptors, and serve the second window of a one-beat datagram from the window beat. Not tried.
+     - As R1.

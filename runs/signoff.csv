@@ -46,17 +46,18 @@ siit_b0,timed_endpoints,24660
 siit_b0,wire_length_um,523846
 siit_lane,bench_lane_mpps,374.16
 siit_lane,bench_latency_cycles,15
+siit_lane,bench_small_cycles_per_beat,3
 siit_lane,cell_area_um2,8697.55
 siit_lane,core_area_um2,27758
 siit_lane,die_area_um2,28138.2
 siit_lane,excepted_endpoints,0
-siit_lane,exceptions,2
-siit_lane,hold_slack_ns,0.003554
+siit_lane,exceptions,1
+siit_lane,hold_slack_ns,-0.045199
 siit_lane,period_ns,0.8889
 siit_lane,power_mw,80.9875
 siit_lane,setup_slack_ns,0.021276
 siit_lane,synth_cells,37496
-siit_lane,timed_endpoints,49862
+siit_lane,timed_endpoints,61641
 siit_lane,wire_length_um,774989
 siit_lane_1250,bench_lane_mpps,415.74
 siit_lane_1250,bench_latency_cycles,15
@@ -88,17 +89,18 @@ siit_lane_b0,timed_endpoints,49862
 siit_lane_b0,wire_length_um,775089
 siit_map,bench_lane_mpps,374.16
 siit_map,bench_latency_cycles,15
+siit_map,bench_small_cycles_per_beat,3
 siit_map,cell_area_um2,4095.3
 siit_map,core_area_um2,26326
 siit_map,die_area_um2,30419.7
 siit_map,excepted_endpoints,0
-siit_map,exceptions,2
-siit_map,hold_slack_ns,0.003141
+siit_map,exceptions,1
+siit_map,hold_slack_ns,-0.050186
 siit_map,period_ns,0.8889
 siit_map,power_mw,59.966
 siit_map,setup_slack_ns,0.057992
 siit_map,synth_cells,17829
-siit_map,timed_endpoints,28138
+siit_map,timed_endpoints,34115
 siit_map,wire_length_um,407429
 siit_map_1250,bench_lane_mpps,415.74
 siit_map_1250,bench_latency_cycles,15

@@ -56,10 +56,22 @@ siit_map    ``g_lane[1].u_fifo.g_store[6].entry[14]/SE``  -50.2       -38.3     
 ==========  ============================================  ==========  ==========  ==========
 
 The same flop fails the port-buffer check at both partitions (a switching
-port must reach logic through a buffer). Flat timing of the assembled A0 top
-in ``shift`` at the fast corner reads +1.1 ps on the lane's flop, because the
-top's own buffers stand in front of the partition pin. Each miss is a row of
-``tb/pending`` for A0 and for B0.
+port must reach logic through a buffer). In the assembled block the top's own
+buffers stand in front of each partition's ``scan_en`` pin, and flat timing
+passes in both modes at both corners (``make own-checks own-checks-b0``):
+
+=========  =====================  =====================  =====================  =====================
+build      ``func`` SS setup      ``func`` FF hold       ``shift`` SS hold      ``shift`` FF hold
+=========  =====================  =====================  =====================  =====================
+A0         +15.0 ps               +5.5 ps                +1.0 ps                +1.1 ps
+B0         +15.0 ps               +3.7 ps                +0.3 ps                +1.3 ps
+=========  =====================  =====================  =====================  =====================
+
+Each miss of the partitions' and the top's own runs is a row of
+``tb/pending`` for A0 and for B0. The other own checks of A0 and B0 pass, but
+for the lane's hold-repair share of 5.04% (the row of release 1.0): targets,
+totals, scan shift of every chain, the four-state run on RTL and netlists,
+the GDS comparison, the spare reports and the B0 top against A0's.
 
 Verdicts (whole runs with ``--record``):
 
