@@ -40,16 +40,15 @@ set_output_delay {*}$core_outside -max 5000 $data_outputs
 set_output_delay {*}$core_outside -min 0 $data_outputs
 
 # SCAN ENABLE
-# scan_en switches the scan multiplexers and clock gates of both domains, so it is timed against
-# each domain's clock with the shift budget. The two input delays describe one signal as each
-# domain sees it, so a path that starts under one clock's delay and ends in the other domain is
-# not a transfer between the clocks and does not take their 800 ps bound.
+# scan_en switches the scan multiplexers and clock gates of both domains. It is timed against
+# core_clk, which clocks all but the APB domain, with the shift budget. Its paths into the APB
+# domain (chain 7 and that domain's clock gates) cross clocks, so they take the crossings' false
+# hold, and are bounded to one shift period from the core clock's edge instead of the 800 ps
+# of a synchronizer's first stage, since scan_en has all of a shift cycle, and 5 ns of it
+# outside the block, to settle before the next edge of either clock.
 set_input_delay {*}$core_outside -max 5000 [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
-set_input_delay {*}$apb_outside -max 5000 [get_ports scan_en] -add_delay
-set_input_delay {*}$apb_outside -min 0 [get_ports scan_en] -add_delay
-set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks apb_pclk]
-set_false_path -from [get_clocks apb_pclk] -through [get_ports scan_en] -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks apb_pclk] 10000
 
 # APB AND ITS SCAN CHAIN, NORTH
 # Chain 7 holds the APB domain and shifts on apb_pclk.
