@@ -104,3 +104,7 @@ r41,2026-12-25,ef742fe,siit_1250,release run from a fresh clone (PASS),24.6,0,3.
 r45,2026-12-25,58a98cf,siit_lane_1250,whole sign-off run (PASS; recorded),6.2,0,2.5,,0,8654.0,50045,grade-1250-correlation.rst
 r45,2026-12-25,58a98cf,siit_map_1250,whole sign-off run (PASS; recorded),7.1,0,3.8,,0,4111.7,25138,grade-1250-correlation.rst
 r45,2026-12-25,58a98cf,siit_1250,whole sign-off run (PASS; recorded),8.0,0,3.6,,0,2412.2,19937,grade-1250-correlation.rst
+r46,2026-12-25,bc6b999,siit_lane,whole sign-off run (OPEN: scan_en hold in shift and port buffer; recorded),21.3,0,-45.2,,0,8697.6,50693,small-datagrams-and-scan-enable.rst
+r46,2026-12-25,bc6b999,siit_map,whole sign-off run (OPEN: scan_en hold in shift and port buffer; recorded),58.0,0,-50.2,,0,4095.3,24501,small-datagrams-and-scan-enable.rst
+r47,2026-12-25,93fccf6,siit_lane_1250,whole sign-off run (PASS; recorded),6.4,0,3.6,,0,9181.1,53617,small-datagrams-and-scan-enable.rst
+r47,2026-12-25,93fccf6,siit_map_1250,whole sign-off run (PASS; recorded),7.1,0,3.8,,0,4112.3,25146,small-datagrams-and-scan-enable.rst

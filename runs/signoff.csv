@@ -61,18 +61,19 @@ siit_lane,timed_endpoints,61641
 siit_lane,wire_length_um,774989
 siit_lane_1250,bench_lane_mpps,415.74
 siit_lane_1250,bench_latency_cycles,15
-siit_lane_1250,cell_area_um2,8654.02
+siit_lane_1250,bench_small_cycles_per_beat,1
+siit_lane_1250,cell_area_um2,9181.14
 siit_lane_1250,core_area_um2,27758
 siit_lane_1250,die_area_um2,28138.2
 siit_lane_1250,excepted_endpoints,0
-siit_lane_1250,exceptions,2
-siit_lane_1250,hold_slack_ns,0.002466
+siit_lane_1250,exceptions,1
+siit_lane_1250,hold_slack_ns,0.003621
 siit_lane_1250,period_ns,0.8
-siit_lane_1250,power_mw,89.8383
-siit_lane_1250,setup_slack_ns,0.006184
-siit_lane_1250,synth_cells,37470
-siit_lane_1250,timed_endpoints,49862
-siit_lane_1250,wire_length_um,772214
+siit_lane_1250,power_mw,89.5147
+siit_lane_1250,setup_slack_ns,0.006364
+siit_lane_1250,synth_cells,39923
+siit_lane_1250,timed_endpoints,65430
+siit_lane_1250,wire_length_um,808566
 siit_lane_b0,bench_lane_mpps,374.16
 siit_lane_b0,bench_latency_cycles,15
 siit_lane_b0,cell_area_um2,8697.55
@@ -104,18 +105,19 @@ siit_map,timed_endpoints,34115
 siit_map,wire_length_um,407429
 siit_map_1250,bench_lane_mpps,415.74
 siit_map_1250,bench_latency_cycles,15
-siit_map_1250,cell_area_um2,4111.71
+siit_map_1250,bench_small_cycles_per_beat,1
+siit_map_1250,cell_area_um2,4112.29
 siit_map_1250,core_area_um2,26326
 siit_map_1250,die_area_um2,30419.7
 siit_map_1250,excepted_endpoints,0
-siit_map_1250,exceptions,2
+siit_map_1250,exceptions,1
 siit_map_1250,hold_slack_ns,0.003821
 siit_map_1250,period_ns,0.8
-siit_map_1250,power_mw,66.4668
+siit_map_1250,power_mw,66.4658
 siit_map_1250,setup_slack_ns,0.007069
 siit_map_1250,synth_cells,17959
-siit_map_1250,timed_endpoints,28138
-siit_map_1250,wire_length_um,392853
+siit_map_1250,timed_endpoints,34115
+siit_map_1250,wire_length_um,392868
 siit_map_b0,bench_lane_mpps,374.16
 siit_map_b0,bench_latency_cycles,15
 siit_map_b0,cell_area_um2,4095.3
