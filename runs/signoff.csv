@@ -1,18 +1,19 @@
 name,figure,value
 siit,bench_lane_mpps,374.16
 siit,bench_latency_cycles,15
+siit,bench_small_cycles_per_beat,3
 siit,cell_area_um2,2464.88
 siit,core_area_um2,165977
 siit,die_area_um2,165977
-siit,excepted_endpoints,456
+siit,excepted_endpoints,714
 siit,exceptions,14
-siit,hold_slack_ns,0.001844
-siit,max_delays_ns,0.8
+siit,hold_slack_ns,-0.007517
+siit,max_delays_ns,10.8
 siit,period_ns,0.8889
 siit,power_mw,390.443
 siit,setup_slack_ns,0.032677
 siit,synth_cells,8003
-siit,timed_endpoints,24660
+siit,timed_endpoints,26785
 siit,wire_length_um,523846
 siit_1250,bench_lane_mpps,415.74
 siit_1250,bench_latency_cycles,15

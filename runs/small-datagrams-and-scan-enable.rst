@@ -53,6 +53,7 @@ level       worst end                                     SS (ps)     TT (ps)   
 ==========  ============================================  ==========  ==========  ==========
 siit_lane   ``u_lookup.g_bank[0].addr_q[77]/SE``          -45.2       -38.1       -29.5
 siit_map    ``g_lane[1].u_fifo.g_store[6].entry[14]/SE``  -50.2       -38.3       -30.5
+siit        ``u_counters.lane_counters[114]/SE``          -7.5        -6.0        -3.2
 ==========  ============================================  ==========  ==========  ==========
 
 The same flop fails the port-buffer check at both partitions (a switching
@@ -80,9 +81,16 @@ level          verdict
 =============  ================================================================
 siit_lane      SIGNOFF OPEN, 26 passed; open: slack (hold/shift), electrical
 siit_map       SIGNOFF OPEN, 26 passed; open: slack (hold/shift), electrical
+siit           SIGNOFF OPEN, 26 passed; open: slack (hold/shift), goals (the rate), levels
 =============  ================================================================
 
-The first run of the A0 lane failed two checks that the pending list caused
+The top is open on its partitions (levels) as well as on its own rows. Its
+setup is +32.7 ps and its power 390.4 mW on the workload, as in release 1.0.
+B0's three levels were not run whole on the new constraints in this work: the
+time went to the grade's top, whose first run (below) failed on the top's
+``scan_en`` constraints.
+
+The first whole run of the A0 lane failed two checks that the pending list caused
 itself: the locked row for the rate goal, ``siit*``, also names the
 partitions and the grade, under which nothing fails, and the lane's
 ``scan_en`` port had no row for its missing port buffer. The rate row now
@@ -94,3 +102,72 @@ outputs known on 2,151 ``core_clk`` edges after the first reset, in both.
 ``make scan-shift-b0`` on B0's routed netlists: the lane's 16 chains (longest
 726 flops), the map's 8 (736) and the top's 80 (736) all shift. These are now
 part of ``make own-checks`` and ``make own-checks-b0``.
+
+Run r47: the grade with small datagrams at one beat per cycle
+-------------------------------------------------------------
+
+The grade's RTL is B0's tree with one patch, ``rtl/g1250/siit_lane_rate.patch``
+(commit 5d2e9ee), on the lane only:
+
+- the cache has a second lookup port, so both keys of the oldest datagram with requests to make are answered from it in one cycle, through two local answer registers; requests to the map stay one a cycle on the lane's port;
+- the egress holds two descriptors, each until its datagram's first window leaves, and one prefetched first beat, from which a datagram issues in the cycle the beat arrives; cut, flag and code 8 are registered at issue from the path MTU comparisons that come with the descriptor;
+- a second prefetch may follow while the first is in flight when the datagram issuing now is short; a beat that arrives with nowhere to go is dropped and read again; the end-record queue holds four entries and the start queue eight;
+- a descriptor taken from a lookup slot carries code 0 (such datagrams always have it), because the two-port pairing can complete a descriptor one cycle before its record's code is written.
+
+The locked bench reads ``small_cycles_per_beat`` 1.00 (TL 40 one cycle a
+datagram, TL 64 two), the worst latency 15 cycles and the workload's slowest
+lane 415.74 Mpps, with every run passing in both simulators. Synthesis
+counts 39,923 cells and 12,364 registers in the lane (B0: 37,470 and 11,607).
+
+The layout of every level was built again (``make layouts-1250``). Two
+things stopped the first pass, and both were mended in the flow:
+
+- ``scan_en`` in shift reached a flop at the root of its net with no delay at every level (grade map -60.9 ps at SS, lane -34.7 ps at FF). The hold ECO after routing now runs for the map and the top as well as the lane, takes the slow corner in shift among its sessions, and puts a chain of buffers before an end further short than one buffer.
+- The output stage's flags (``east_flags``, ``skid_flags``) read up to -24.7 ps of hold at FF with 13 to 22 ps of setup at SS, all from ``out_tready`` on a short and a long branch, at its minimum delay of -30 ps. The ECO now also looks for a pin on the short branch with setup room (four buffers went before one gate input of ``east_flags[6]``), but the next branch had none. The grade lane's ``out_tready`` now keeps a minimum of 0, as the partition pins facing the top's ports do, and the top's own repair on ``out<n>_tready`` covers it; the flat run checks the pair.
+
+After that the lane's hold ECO found one end short (the ``scan_en`` flop, five
+buffers) and none in ``func``. The lane was planned again on this layout for
+the totals check (55,253 placed cells), since its logic grew by 2,453 cells.
+
+=========================================  =========================  =========================
+figure, lane / map / top                   run r43 (before)           run r47
+=========================================  =========================  =========================
+setup at sign-off (ps), aim +5             +6.2 / +7.1 / +8.0         +6.4 / +7.1 / TOP_SETUP
+hold at sign-off (ps), aim +2              +2.5 / +3.8 / +3.6         +3.6 / +3.8 / TOP_HOLD
+flat setup / hold (ps)                     +3.9 / +3.8                +3.8 / +3.2
+hold-repair cells, at most 5%              3.67 / 1.81 / 1.08%        3.90 / 1.84 / 1.56%
+SLVT share, at most 25%                    17.31 / 12.64 / 5.14%      18.54 / 12.64 / 2.83%
+placed cells                               50,045 / 25,138 / 19,937   53,617 / 25,146 / 19,882
+power on the workload at TT (mW)           89.8 / 66.5 / 433.2        89.5 / 66.5 / TOP_POWER
+=========================================  =========================  =========================
+
+Own checks of the grade (``make own-checks-1250 equiv-1250``): targets pass at
+every level (lane utilization 47.06%, spares 3.98 / 3.90 / 3.93%), totals
+pass, flat timing passes in both modes at both corners (``func`` setup +3.8 ps
+at SS, hold +3.2 ps at FF; ``shift`` hold +2.4 ps at SS), scan shift through
+all 16, 8 and 80 chains, the four-state run on the routed netlists, and
+equivalence of each routed netlist with the grade's RTL (eqcheck exit 0).
+
+The top's first whole run failed two checks on its own ``shift`` constraints.
+``scan_en`` had been related to both clocks, with two false paths for the
+cross pairings written ``-from`` a clock ``-through`` the port: they matched
+no path (``exceptions``), and the pairings they were meant to remove stood as
+crossings without a bound (``constrained``, 86 ends in the APB domain and 2,039
+in the core's). Every other check of that run passed but DRC and LVS, which
+were not reached. ``scan_en`` is now timed against ``core_clk`` alone, and
+its paths into the APB domain keep the crossings' false hold and a bound of one
+shift period (commit 3d893c0); the A0 top's run above already read these
+constraints. The grade top's hold ECO ran again on them (14 ends in ``shift``,
+28 buffers), and the top was signed off again.
+
+Whole sign-off runs with ``--record``:
+
+================  ===================================================================
+level             verdict
+================  ===================================================================
+siit_lane_1250    SIGNOFF PASS, 28 passed (+6.4 / +3.6 ps, 89.5 mW)
+siit_map_1250     SIGNOFF PASS, 28 passed (+7.1 / +3.8 ps, 66.5 mW)
+siit_1250         TOP_VERDICT
+================  ===================================================================
+
+The flat setup aim of +5 ps is still missed, by 1.2 ps, as in run r43.
