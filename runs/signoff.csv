@@ -17,19 +17,20 @@ siit,timed_endpoints,26785
 siit,wire_length_um,523846
 siit_1250,bench_lane_mpps,415.74
 siit_1250,bench_latency_cycles,15
-siit_1250,cell_area_um2,2412.19
+siit_1250,bench_small_cycles_per_beat,1
+siit_1250,cell_area_um2,2441.42
 siit_1250,core_area_um2,165977
 siit_1250,die_area_um2,165977
-siit_1250,excepted_endpoints,456
+siit_1250,excepted_endpoints,714
 siit_1250,exceptions,14
-siit_1250,hold_slack_ns,0.003615
-siit_1250,max_delays_ns,1.5
+siit_1250,hold_slack_ns,0.000735
+siit_1250,max_delays_ns,11.5
 siit_1250,period_ns,0.8
-siit_1250,power_mw,433.246
-siit_1250,setup_slack_ns,0.007998
+siit_1250,power_mw,431.741
+siit_1250,setup_slack_ns,0.00236
 siit_1250,synth_cells,8000
-siit_1250,timed_endpoints,24660
-siit_1250,wire_length_um,521280
+siit_1250,timed_endpoints,26785
+siit_1250,wire_length_um,506883
 siit_b0,bench_lane_mpps,374.16
 siit_b0,bench_latency_cycles,15
 siit_b0,cell_area_um2,2464.88

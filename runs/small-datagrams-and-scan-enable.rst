@@ -132,13 +132,13 @@ the totals check (55,253 placed cells), since its logic grew by 2,453 cells.
 =========================================  =========================  =========================
 figure, lane / map / top                   run r43 (before)           run r47
 =========================================  =========================  =========================
-setup at sign-off (ps), aim +5             +6.2 / +7.1 / +8.0         +6.4 / +7.1 / TOP_SETUP
-hold at sign-off (ps), aim +2              +2.5 / +3.8 / +3.6         +3.6 / +3.8 / TOP_HOLD
+setup at sign-off (ps), aim +5             +6.2 / +7.1 / +8.0         +6.4 / +7.1 / +2.4
+hold at sign-off (ps), aim +2              +2.5 / +3.8 / +3.6         +3.6 / +3.8 / +0.7
 flat setup / hold (ps)                     +3.9 / +3.8                +3.8 / +3.2
 hold-repair cells, at most 5%              3.67 / 1.81 / 1.08%        3.90 / 1.84 / 1.56%
 SLVT share, at most 25%                    17.31 / 12.64 / 5.14%      18.54 / 12.64 / 2.83%
 placed cells                               50,045 / 25,138 / 19,937   53,617 / 25,146 / 19,882
-power on the workload at TT (mW)           89.8 / 66.5 / 433.2        89.5 / 66.5 / TOP_POWER
+power on the workload at TT (mW)           89.8 / 66.5 / 433.2        89.5 / 66.5 / 431.7
 =========================================  =========================  =========================
 
 Own checks of the grade (``make own-checks-1250 equiv-1250``): targets pass at
@@ -167,7 +167,15 @@ level             verdict
 ================  ===================================================================
 siit_lane_1250    SIGNOFF PASS, 28 passed (+6.4 / +3.6 ps, 89.5 mW)
 siit_map_1250     SIGNOFF PASS, 28 passed (+7.1 / +3.8 ps, 66.5 mW)
-siit_1250         TOP_VERDICT
+siit_1250         SIGNOFF PASS, 29 passed (+2.4 / +0.7 ps, IR 0.560%, 431.7 mW)
 ================  ===================================================================
 
-The flat setup aim of +5 ps is still missed, by 1.2 ps, as in run r43.
+The margins of the grade's rebuild are aims, not limits, and the top now
+misses two of them. Its setup at SS is +2.4 ps (aim +5, +8.0 in run r43), on
+``out2_tready`` into lane 2: the top's hold repair on that pin, which now
+covers the hold that the lane's ``out_tready`` no longer repairs inside,
+costs its setup. Its hold is +0.7 ps, in ``shift`` at FF from ``scan_en`` to
+``u_regs.prefix1[28]/SE`` (aim +2; ``func`` hold +3.7 ps at FF), an end that
+the hold ECO's sessions read above their 2.5 ps margin. Neither was traced
+further in this work. The flat setup aim of +5 ps is still
+missed, by 1.2 ps, as in run r43.
