@@ -110,3 +110,4 @@ r47,2026-12-25,93fccf6,siit_lane_1250,whole sign-off run (PASS; recorded),6.4,0,
 r47,2026-12-25,93fccf6,siit_map_1250,whole sign-off run (PASS; recorded),7.1,0,3.8,,0,4112.3,25146,small-datagrams-and-scan-enable.rst
 r46,2026-12-25,3d893c0,siit,whole sign-off run (OPEN: scan_en hold in shift; rate goal; levels; recorded),32.7,0,-7.5,,0,2464.9,20684,small-datagrams-and-scan-enable.rst
 r47,2026-12-25,3d893c0,siit_1250,whole sign-off run (PASS; recorded),2.4,0,0.7,,0,2441.4,19882,small-datagrams-and-scan-enable.rst
+r46,2026-12-25,343e8b2,siit_lane_b0,whole sign-off run (OPEN: scan_en hold in shift and port buffer; recorded),21.3,0,-45.2,,0,8697.6,50693,small-datagrams-and-scan-enable.rst

@@ -78,17 +78,18 @@ siit_lane_1250,timed_endpoints,65430
 siit_lane_1250,wire_length_um,808566
 siit_lane_b0,bench_lane_mpps,374.16
 siit_lane_b0,bench_latency_cycles,15
+siit_lane_b0,bench_small_cycles_per_beat,3
 siit_lane_b0,cell_area_um2,8697.55
 siit_lane_b0,core_area_um2,27758
 siit_lane_b0,die_area_um2,28138.2
 siit_lane_b0,excepted_endpoints,0
-siit_lane_b0,exceptions,2
-siit_lane_b0,hold_slack_ns,0.003554
+siit_lane_b0,exceptions,1
+siit_lane_b0,hold_slack_ns,-0.045199
 siit_lane_b0,period_ns,0.8889
 siit_lane_b0,power_mw,80.9719
 siit_lane_b0,setup_slack_ns,0.021268
 siit_lane_b0,synth_cells,37442
-siit_lane_b0,timed_endpoints,49862
+siit_lane_b0,timed_endpoints,61641
 siit_lane_b0,wire_length_um,775089
 siit_map,bench_lane_mpps,374.16
 siit_map,bench_latency_cycles,15

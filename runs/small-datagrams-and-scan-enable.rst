@@ -86,9 +86,11 @@ siit           SIGNOFF OPEN, 26 passed; open: slack (hold/shift), goals (the rat
 
 The top is open on its partitions (levels) as well as on its own rows. Its
 setup is +32.7 ps and its power 390.4 mW on the workload, as in release 1.0.
-B0's three levels were not run whole on the new constraints in this work: the
-time went to the grade's top, whose first run (below) failed on the top's
-``scan_en`` constraints.
+Of B0's levels only the lane was run whole on the new constraints (at the
+end, after the grade): SIGNOFF OPEN, 27 passed, open on the same ``scan_en``
+hold (-45.2 ps at SS, -29.5 ps at FF) and port buffer as A0's lane, setup
++21.3 ps. B0's map and top were not run: the time went to the grade's top,
+whose first run (below) failed on the top's ``scan_en`` constraints.
 
 The first whole run of the A0 lane failed two checks that the pending list caused
 itself: the locked row for the rate goal, ``siit*``, also names the
