@@ -122,7 +122,8 @@ ci-early-siit: build/siit/synth.v
 ci-layout: place-siit_lane check-floorplan-siit_lane check-floorplan-fault
 	$(MAKE) equiv-siit_lane LAST_NETLIST_siit_lane=build/siit_lane/place.v
 
-ci: $(foreach level,$(LEVELS),ci-function-$(level)) ci-layout $(foreach level,$(LEVELS),ci-early-$(level))
+ci: $(foreach level,$(LEVELS),ci-function-$(level)) ci-layout $(foreach level,$(LEVELS),ci-early-$(level)) \
+	rate-1250 rate-fault
 
 .PHONY: ci ci-layout $(foreach level,$(LEVELS),ci-function-$(level) ci-early-$(level))
 
@@ -210,6 +211,7 @@ own-checks-b0: $(GDS_COMPARES) $(SPARE_REPORTS) $(SPARE_REPORTS_B0) flat-timing-
 
 # The 1.25 GHz speed grade
 include flow/grade.mk
+include scripts/rate.mk
 
 # Hand-off views of both revisions
 include flow/handoff.mk

@@ -298,7 +298,7 @@ xcheck-netlist-$(GRADE):
 equiv-$(GRADE): $(foreach level,$(LEVELS),equiv-$(level)_$(GRADE))
 
 own-checks-$(GRADE): $(foreach level,$(LEVELS),check-targets-$(level)_$(GRADE) spare-report-$(level)_$(GRADE)) \
-	check-totals-$(GRADE) flat-timing-$(GRADE) scan-shift-$(GRADE) xcheck-netlist-$(GRADE)
+	check-totals-$(GRADE) flat-timing-$(GRADE) scan-shift-$(GRADE) xcheck-netlist-$(GRADE) rate-$(GRADE) rate-fault
 
 .PHONY: check-totals-$(GRADE) scan-shift-$(GRADE) xcheck-netlist-$(GRADE) equiv-$(GRADE) own-checks-$(GRADE)
 
