@@ -65,7 +65,8 @@ $(foreach level,$(PARTITIONS) siit,$(eval $(call view_rules,$(level),$(GRADE_DIR
 # of one corner and one mode on that extraction list the ends under the level's hold margin and,
 # at the slow corner, those with little setup slack (flow/common/hold_ends.tcl); one stage then
 # buffers those ends on the routed database and routes only the nets that it split
-# (flow/common/hold_eco.tcl). Settings: flow/LEVEL_1250/hold_eco.tcl.
+# (flow/common/hold_eco.tcl), after a repeater for each load pin over the slew limit in sign-off's
+# electrical check of the same layout. Settings: flow/LEVEL_1250/hold_eco.tcl.
 # $(1) level
 eco_sessions = fast.func fast.shift slow.func slow.shift
 define hold_eco_rules
@@ -77,6 +78,14 @@ $(GRADE_DIR)/$(1)/eco_parasitics/parasitics/SS.spef: $(GRADE_DIR)/$(1)/route.odb
 
 $(GRADE_DIR)/$(1)/eco_parasitics/parasitics/FF.spef: $(GRADE_DIR)/$(1)/eco_parasitics/parasitics/SS.spef
 	@:
+
+# Pins over the slew and capacitance limits in sign-off's electrical check of the routed layout,
+# which may fail there: the stage mends them
+$(GRADE_DIR)/$(1)/eco_electrical.tsv: $(GRADE_DIR)/$(1)/route.odb signoff/$(1)_$(GRADE).toml $$(call stamped,scripts/electrical_pins.py)
+	-signoff run signoff/$(1)_$(GRADE).toml -D stage=route --only electrical --out $(GRADE_DIR)/$(1)/eco_electrical \
+		> $(GRADE_DIR)/$(1)/eco_electrical.log 2>&1
+	@grep -q '^\(PASS\|FAIL\)  electrical' $(GRADE_DIR)/$(1)/eco_electrical.log || { tail -20 $(GRADE_DIR)/$(1)/eco_electrical.log; exit 1; }
+	python3 scripts/electrical_pins.py $(GRADE_DIR)/$(1)/eco_electrical --out $$@
 
 $(GRADE_DIR)/$(1)/eco_ends.%.tsv: $(GRADE_DIR)/$(1)/route.odb $(GRADE_DIR)/$(1)/eco_parasitics/parasitics/SS.spef \
 		$$(call stamped,flow/common/hold_ends.tcl flow/$(1)_$(GRADE)/hold_eco.tcl constraints/$(1).shift.sdc)
@@ -92,8 +101,8 @@ $(GRADE_DIR)/$(1)/eco.v $(GRADE_DIR)/$(1)/eco.def: $(GRADE_DIR)/$(1)/eco.odb
 	@:
 
 $(GRADE_DIR)/$(1)/eco.odb: $(GRADE_DIR)/$(1)/route.odb $$(foreach session,$$(eco_sessions),$(GRADE_DIR)/$(1)/eco_ends.$$(session).tsv) \
-		$$(call stamped,flow/common/hold_eco.tcl flow/$(1)_$(GRADE)/hold_eco.tcl)
-	$$(call layout_run,$(1),hold_eco,CORNERS="slow fast" ECO_FROM=route \
+		$(GRADE_DIR)/$(1)/eco_electrical.tsv $$(call stamped,flow/common/hold_eco.tcl flow/$(1)_$(GRADE)/hold_eco.tcl)
+	$$(call layout_run,$(1),hold_eco,CORNERS="slow fast" ECO_FROM=route ECO_ELECTRICAL=$(GRADE_DIR)/$(1)/eco_electrical.tsv \
 		ECO_SPEF_SLOW=$(GRADE_DIR)/$(1)/eco_parasitics/parasitics/SS.spef \
 		ECO_SPEF_FAST=$(GRADE_DIR)/$(1)/eco_parasitics/parasitics/FF.spef \
 		ECO_ENDS_FILES="$$(foreach session,$$(eco_sessions),$(GRADE_DIR)/$(1)/eco_ends.$$(session).tsv)",$(GRADE_DIR),$(1)_$(GRADE))

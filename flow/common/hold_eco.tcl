@@ -5,8 +5,9 @@
 # takes the ends that hold_ends.tcl found under the hold margin in sessions of one corner and one
 # mode on sign-off's extraction, and puts one buffer (eco_hold_cell), or a chain where one is too
 # little, before each end whose setup slack at the slow corner has room for it, and before a pin
-# on a branch of the short path for an end that has no room. Only the new cells are legalized,
-# and only the nets that they split are routed again. Writes the eco stage.
+# on a branch of the short path for an end that has no room. A net over sign-off's slew or
+# capacitance limit gets a repeater first. Only the new cells are legalized, and only the nets that they
+# split are routed again. Writes the eco stage.
 set flow_dir $::env(FLOW_DIR)
 source $flow_dir/$::env(LEVEL)/setup.tcl
 source $flow_dir/common/procs.tcl
@@ -99,6 +100,101 @@ proc insert_chain {sta_pin count} {
   }
   return $names
 }
+
+# LONG WIRES
+# The flow's timer takes no slew degradation along a wire, and sign-off read 347 ps against the
+# 320 ps limit at the far loads of a scan-enable net of the grade lane that the flow read at
+# 176 ps (run r49). Sign-off's electrical check of the routed layout lists the pins over the
+# slew or capacitance limit. On each net with such a pin, the loads within eco_repeater_reach
+# of a load over the slew limit, or else the half of the loads furthest from a driver over the
+# capacitance limit, get a repeater halfway between the driver and them, so that each half of
+# the wire carries about a quarter of its delay.
+proc centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
+}
+
+proc sta_pin_of {iterm} {
+  get_pins [string map {[ \\[ ] \\]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+set over {}
+set channel [open $::env(ECO_ELECTRICAL)]
+foreach line [split [string trim [read $channel]] \n] {
+  if {$line eq ""} continue
+  lassign [split $line \t] kind pin
+  if {$kind ni {slew capacitance}} {
+    error "hold_eco: unread line in $::env(ECO_ELECTRICAL): $line"
+  }
+  set sta_pin [get_pins [string map {[ \\[ ] \\]} $pin]]
+  if {[llength $sta_pin] != 1} {
+    error "hold_eco: no single pin $pin"
+  }
+  set iterm [sta::sta_to_db_pin $sta_pin]
+  dict lappend over [[$iterm getNet] getName] [list $kind $iterm]
+}
+close $channel
+
+set repeaters 0
+dict for {name entries} $over {
+  set net [[block] findNet $name]
+  set driver {}
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} { set driver $other }
+  }
+  if {$driver eq {}} {
+    error "hold_eco: net $name over the limits has no driver in the block"
+  }
+  lassign [centre [$driver getInst]] driver_x driver_y
+  set loads {}
+  foreach other [$net getITerms] {
+    if {[$other isInputSignal]} { lappend loads $other }
+  }
+  set chosen {}
+  foreach entry $entries {
+    lassign $entry kind iterm
+    if {$kind ne "slew"} continue
+    lassign [centre [$iterm getInst]] x y
+    foreach other $loads {
+      lassign [centre [$other getInst]] other_x other_y
+      if {hypot($other_x - $x, $other_y - $y) <= $eco_repeater_reach * $dbu && $other ni $chosen} {
+        lappend chosen $other
+      }
+    }
+  }
+  if {![llength $chosen]} {
+    set ranked {}
+    foreach other $loads {
+      lassign [centre [$other getInst]] other_x other_y
+      lappend ranked [list [expr {hypot($other_x - $driver_x, $other_y - $driver_y)}] $other]
+    }
+    set ranked [lsort -real -decreasing -index 0 $ranked]
+    set chosen [lmap pair [lrange $ranked 0 [expr {[llength $ranked] / 2 - 1}]] { lindex $pair 1 }]
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach other $chosen {
+    lassign [centre [$other getInst]] other_x other_y
+    set sum_x [expr {$sum_x + $other_x}]
+    set sum_y [expr {$sum_y + $other_y}]
+  }
+  set location [list [expr {($driver_x + $sum_x / [llength $chosen]) / 2.0 / $dbu}] \
+    [expr {($driver_y + $sum_y / [llength $chosen]) / 2.0 / $dbu}]]
+  lappend touched $name
+  set buffer [insert_buffer -buffer_cell $eco_repeater_cell -load_pins [lmap other $chosen { sta_pin_of $other }] \
+    -location $location -buffer_name repeater$index -net_name repeater_net_$index]
+  set inst [sta::sta_to_db_inst $buffer]
+  if {[$inst getName] ne "repeater$index"} {
+    $inst rename repeater$index
+  }
+  lappend inserted $inst
+  lappend touched [[[$inst findITerm Y] getNet] getName]
+  puts [format "hold ECO: net %s (%s) gets repeater%d for %d of its %d loads at (%.1f, %.1f)" $name \
+    [join [lsort -unique [lmap entry $entries { lindex $entry 0 }]] ", "] $index [llength $chosen] [llength $loads] {*}$location]
+  incr index
+  incr repeaters
+}
+puts "hold ECO: $repeaters repeaters"
 
 proc chain_length {slack} {
   global eco_hold_margin eco_hold_cell_ps

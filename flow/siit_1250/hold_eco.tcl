@@ -11,3 +11,11 @@ set eco_setup_guard 30
 
 # Unread inputs: every register is a word, so the byte address bits are not decoded
 set eco_unread_ports {apb_paddr[0] apb_paddr[1]}
+
+# REPEATERS
+# A net over sign-off's slew or capacitance limit on the routed layout gets a repeater halfway
+# along its wire, driving the loads within 30 um of those over the limit (the flow's own timer
+# reads no slew along a wire). The top's scan-enable branch to the counters has 75 loads in one
+# cluster, which a BUFx4 repeater left at 328 ps against 320 (run r49), so it takes a BUFx12f.
+set eco_repeater_cell BUFx12f_ASAP7_75t_L
+set eco_repeater_reach 30

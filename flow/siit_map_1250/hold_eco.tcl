@@ -8,3 +8,10 @@ set eco_hold_cell_ps 8
 set eco_hold_cell_slow_ps 14
 set eco_hold_margin 2.5
 set eco_setup_guard 30
+
+# REPEATERS
+# A net over sign-off's slew or capacitance limit on the routed layout gets a BUFx4 halfway
+# along its wire, driving the loads within 30 um of those over the limit (the flow's own timer
+# reads no slew along a wire).
+set eco_repeater_cell BUFx4_ASAP7_75t_L
+set eco_repeater_reach 30
