@@ -111,3 +111,8 @@ r47,2026-12-25,93fccf6,siit_map_1250,whole sign-off run (PASS; recorded),7.1,0,3
 r46,2026-12-25,3d893c0,siit,whole sign-off run (OPEN: scan_en hold in shift; rate goal; levels; recorded),32.7,0,-7.5,,0,2464.9,20684,small-datagrams-and-scan-enable.rst
 r47,2026-12-25,3d893c0,siit_1250,whole sign-off run (PASS; recorded),2.4,0,0.7,,0,2441.4,19882,small-datagrams-and-scan-enable.rst
 r46,2026-12-25,343e8b2,siit_lane_b0,whole sign-off run (OPEN: scan_en hold in shift and port buffer; recorded),21.3,0,-45.2,,0,8697.6,50693,small-datagrams-and-scan-enable.rst
+r48,2026-12-25,3768867,siit_map_b0,whole sign-off run (OPEN: scan_en hold in shift and port buffer; recorded),57.2,0,-50.2,,0,4095.3,24501,small-datagrams-and-scan-enable.rst
+r48,2026-12-25,3768867,siit_b0,whole sign-off run (OPEN: scan_en hold in shift; rate goal; levels; recorded),32.7,0,-7.5,,0,2464.9,20684,small-datagrams-and-scan-enable.rst
+r49,2026-12-25,fde4471,siit_lane_1250,whole sign-off run (PASS; recorded),1.4,0,3.8,,0,9284.6,54021,small-datagrams-and-scan-enable.rst
+r49,2026-12-26,fde4471,siit_map_1250,whole sign-off run (PASS; recorded),7.1,0,3.8,,0,4112.3,25146,small-datagrams-and-scan-enable.rst
+r49,2026-12-26,fde4471,siit_1250,whole sign-off run (PASS; recorded),14.3,0,1.5,,0,2388.1,19401,small-datagrams-and-scan-enable.rst

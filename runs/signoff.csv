@@ -18,33 +18,34 @@ siit,wire_length_um,523846
 siit_1250,bench_lane_mpps,415.74
 siit_1250,bench_latency_cycles,15
 siit_1250,bench_small_cycles_per_beat,1
-siit_1250,cell_area_um2,2441.42
+siit_1250,cell_area_um2,2388.12
 siit_1250,core_area_um2,165977
 siit_1250,die_area_um2,165977
 siit_1250,excepted_endpoints,714
 siit_1250,exceptions,14
-siit_1250,hold_slack_ns,0.000735
+siit_1250,hold_slack_ns,0.001482
 siit_1250,max_delays_ns,11.5
 siit_1250,period_ns,0.8
-siit_1250,power_mw,431.741
-siit_1250,setup_slack_ns,0.00236
+siit_1250,power_mw,432.982
+siit_1250,setup_slack_ns,0.014333
 siit_1250,synth_cells,8000
 siit_1250,timed_endpoints,26785
-siit_1250,wire_length_um,506883
+siit_1250,wire_length_um,508560
 siit_b0,bench_lane_mpps,374.16
 siit_b0,bench_latency_cycles,15
+siit_b0,bench_small_cycles_per_beat,3
 siit_b0,cell_area_um2,2464.88
 siit_b0,core_area_um2,165977
 siit_b0,die_area_um2,165977
-siit_b0,excepted_endpoints,456
+siit_b0,excepted_endpoints,714
 siit_b0,exceptions,14
-siit_b0,hold_slack_ns,0.001844
-siit_b0,max_delays_ns,0.8
+siit_b0,hold_slack_ns,-0.007517
+siit_b0,max_delays_ns,10.8
 siit_b0,period_ns,0.8889
 siit_b0,power_mw,390.38
 siit_b0,setup_slack_ns,0.032677
 siit_b0,synth_cells,8003
-siit_b0,timed_endpoints,24660
+siit_b0,timed_endpoints,26785
 siit_b0,wire_length_um,523846
 siit_lane,bench_lane_mpps,374.16
 siit_lane,bench_latency_cycles,15
@@ -64,18 +65,18 @@ siit_lane,wire_length_um,774989
 siit_lane_1250,bench_lane_mpps,415.74
 siit_lane_1250,bench_latency_cycles,15
 siit_lane_1250,bench_small_cycles_per_beat,1
-siit_lane_1250,cell_area_um2,9181.14
+siit_lane_1250,cell_area_um2,9284.6
 siit_lane_1250,core_area_um2,27758
 siit_lane_1250,die_area_um2,28138.2
 siit_lane_1250,excepted_endpoints,0
 siit_lane_1250,exceptions,1
-siit_lane_1250,hold_slack_ns,0.003621
+siit_lane_1250,hold_slack_ns,0.00383
 siit_lane_1250,period_ns,0.8
-siit_lane_1250,power_mw,89.5147
-siit_lane_1250,setup_slack_ns,0.006364
-siit_lane_1250,synth_cells,39923
-siit_lane_1250,timed_endpoints,65430
-siit_lane_1250,wire_length_um,808566
+siit_lane_1250,power_mw,89.8861
+siit_lane_1250,setup_slack_ns,0.00141
+siit_lane_1250,synth_cells,39808
+siit_lane_1250,timed_endpoints,65425
+siit_lane_1250,wire_length_um,823473
 siit_lane_b0,bench_lane_mpps,374.16
 siit_lane_b0,bench_latency_cycles,15
 siit_lane_b0,bench_small_cycles_per_beat,3
@@ -123,15 +124,16 @@ siit_map_1250,timed_endpoints,34115
 siit_map_1250,wire_length_um,392868
 siit_map_b0,bench_lane_mpps,374.16
 siit_map_b0,bench_latency_cycles,15
+siit_map_b0,bench_small_cycles_per_beat,3
 siit_map_b0,cell_area_um2,4095.3
 siit_map_b0,core_area_um2,26326
 siit_map_b0,die_area_um2,30419.7
 siit_map_b0,excepted_endpoints,0
-siit_map_b0,exceptions,2
-siit_map_b0,hold_slack_ns,0.002944
+siit_map_b0,exceptions,1
+siit_map_b0,hold_slack_ns,-0.050241
 siit_map_b0,period_ns,0.8889
 siit_map_b0,power_mw,59.9668
 siit_map_b0,setup_slack_ns,0.057243
 siit_map_b0,synth_cells,17824
-siit_map_b0,timed_endpoints,28138
+siit_map_b0,timed_endpoints,34115
 siit_map_b0,wire_length_um,408487

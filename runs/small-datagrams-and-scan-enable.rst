@@ -181,3 +181,116 @@ costs its setup. Its hold is +0.7 ps, in ``shift`` at FF from ``scan_en`` to
 the hold ECO's sessions read above their 2.5 ps margin. Neither was traced
 further in this work. The flat setup aim of +5 ps is still
 missed, by 1.2 ps, as in run r43.
+
+Run r48: B0's map and top on the new constraints
+------------------------------------------------
+
+B0's map and top were run whole with ``--record`` on the layouts of release
+1.0, as B0's lane was in run r46. Both read what A0's levels read, and every
+miss is a row of ``tb/pending``.
+
+================  ===================================================================
+level             verdict
+================  ===================================================================
+siit_map_b0       SIGNOFF OPEN, 27 passed; open: slack, electrical (+57.2 / -50.2 ps)
+siit_b0           SIGNOFF OPEN, 26 passed; open: slack, levels, goals (+32.7 / -7.5 ps)
+================  ===================================================================
+
+- ``siit_map_b0``: ``scan_en`` hold in ``shift`` -50.2 ps at SS on the flop at the root of its net, and that flop's scan enable on the port's own net (port buffer).
+- ``siit_b0``: ``scan_en`` hold in ``shift`` -7.5 ps at SS into two counter flops, the rate goal at 3.00 cycles per output beat, and its partitions open.
+
+Run r49: the grade lane for mixed and disturbed streams
+-------------------------------------------------------
+
+A review of run r47's lane found four cases in which it still took more than
+one cycle per output beat (design review, rows R1 to R4). Two causes lay
+behind them. Descriptors that had waited in the header store during a stall
+or behind a coded datagram left one every two cycles, since the store was read
+only once the presented record had gone, and input kept coming at one a
+cycle. And the egress held one prefetched first beat, so a second prefetch
+needed the datagram ahead of it to be short, which a flag taken from the
+datagram's length judged wrongly for fragments and coded datagrams, and a
+one-beat datagram followed by a longer one lost a cycle to the continuation
+read.
+
+The lane now reads the next stored record in the cycle that the presented one
+pops, and does not store a datagram that is next behind a popping head. The
+egress keeps two first beats, each until its datagram's first window leaves
+the rotate stage, which reads its columns from the slot, and it prefetches
+while at most one kept beat is unissued or in flight. The short flag is gone.
+
+A first form kept the window register beside the two slots. Its lane routed at
+48.21% utilization against 46% within 2 points, and its clock tree came out
+12 ps deeper (insertion 270 to 287 ps at SS against 258 to 274). The lane's
+timing views then asked 5 to 12 ps more hold at every input, and the top put
+1,620 hold buffers on ``in<n>_tdata`` (hold-repair share 10.87%) and left
+``out3_tready`` 1.8 ps short of setup and ``out0_tready`` 3.6 ps short of hold
+in sign-off's timing. Reading the first window from the slot takes the 512
+flops out again.
+
+Sign-off's electrical check then failed the lane on one pin: 347 ps of slew
+against 320 at the far end of a 180 um scan-enable net, which the router's
+timer read at 176 ps, since it takes no slew degradation along a wire. The
+same check of the routed top listed 76 scan-enable loads of its counters
+over the limit and their driver over its capacitance limit. Sign-off's
+electrical check now runs on each grade level's routed layout beside its
+extraction, and the hold ECO puts a repeater halfway along each such net
+(``scripts/electrical_pins.py`` lists the pins, and fails on a report that it
+cannot read, seen on a run folder without the electrical check). A BUFx4 left
+the top's 75 counter loads at 328 ps, so the top's repeater is a BUFx12f.
+
+Simulation on the grade RTL: the locked bench's twelve runs pass
+(``small_cycles_per_beat`` 1.00, latency 15 cycles), as do 24 seeds of
+random mixed traffic, 8 with small MTUs and bursts, 8 with core resets, and
+the lane rate check (``make rate-1250``, 58 figures from 1.000 to 1.006
+cycles per output beat; B0's RTL fails it on 47 of them). Equivalence of each
+routed netlist with the grade's RTL is proved (eqcheck exit 0 at all three
+levels).
+
+==========================================  =========================  =========================
+figure, lane / map / top                    run r47 (before)           run r49
+==========================================  =========================  =========================
+setup at sign-off (ps), aim +5              +6.4 / +7.1 / +2.4         +1.4 / +7.1 / +14.3
+hold at sign-off (ps), aim +2               +3.6 / +3.8 / +0.7         +3.8 / +3.8 / +1.5
+lane utilization, 46% within 2 points       47.06%                     47.43%
+hold-repair cells, at most 5%               3.90 / 1.84 / 1.56%        3.57 / 1.84 / 1.16%
+SLVT share, at most 25%                     18.54 / 12.64 / 2.83%      20.45 / 12.64 / 3.85%
+placed cells                                53,617 / 25,146 / 19,882   54,021 / 25,146 / 19,401
+lane power on the workload at TT (mW)       89.5                       89.9
+flat setup / hold (ps)                      +3.8 / +3.2                -6.6 / -16.9
+==========================================  =========================  =========================
+
+The map's layout is unchanged byte for byte (its electrical check lists no
+pin, and its hold ECO came out as before).
+
+The lane's setup at sign-off, +1.4 ps, is on ports from the map
+(``lkr_addr`` into ``u_lookup.g_bank[0].addr_q``) and misses the +5 ps aim;
+the routed rounds stopped at +1.05 ps on the same ends.
+
+Flat timing of the assembled grade (``make flat-timing-1250``) fails, where
+it passed in run r47:
+
+- ``func`` at SS, setup -6.6 ps (four ends): a payload SRAM's read data into the rotator slices of lanes 1 and 3 (``u_payload_ram.g_macro[3]`` to ``g_slice[1].rotated[5]``), with the SRAMs' 10% derate. The lane alone reads these ends above its +1.4 ps.
+- ``func`` at FF, hold -1.7 ps: the lookup slots' ``dst_addr_q`` into the header store's inputs in every lane; -0.2 ps from ``out3_tready`` into lane 3's ``out_tvalid``.
+- ``shift``, hold -16.9 ps at SS and -3.5 ps at FF: ``scan_en`` into the scan enables of the top's table registers (``u_regs.prefix0``, ``tbl_addr``) and counters, counted from the mean clock arrival of all registers, which lies about 15 ps before the top's own (608.8 against 623.4 ps at SS).
+
+Their causes in the new layout were not traced in this work; each level's own
+sign-off passes on these paths.
+
+The top's first whole run passed every check but ``levels``: the map's
+report of run r47 named the lane's RTL among the files it had read (the map's
+testbench runs the whole block), and that RTL had changed since. The map was
+run whole again on its unchanged layout, and then the top. The top's setup is
++14.3 ps (on ``in0_tdata[220]`` into lane 0) and its hold +1.5 ps, in
+``shift`` at FF from ``scan_en`` to a counter's scan enable, 0.5 ps under the
++2 ps aim.
+
+Whole sign-off runs with ``--record``:
+
+================  ===================================================================
+level             verdict
+================  ===================================================================
+siit_lane_1250    SIGNOFF PASS, 28 passed (+1.4 / +3.8 ps, 89.9 mW)
+siit_map_1250     SIGNOFF PASS, 28 passed (+7.1 / +3.8 ps, 66.5 mW)
+siit_1250         SIGNOFF PASS, 29 passed (+14.3 / +1.5 ps, IR 0.614%, 433.0 mW)
+================  ===================================================================
