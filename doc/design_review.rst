@@ -181,9 +181,10 @@ two descriptors and a second prefetch in the egress) was read against the
 requirements and the specification by a reviewer with no part in it, who
 worked cases through it in simulation on the grade's RTL. No output was
 wrong in any case (the bench, 73 seeds of mixed traffic, core resets, the
-credit loop with both keys missing, the latency bound). The faults are of
-rate alone. R1 to R4 are open: the mends were tried in simulation only, and
-none is in the layout of run r47.
+credit loop with both keys missing, the latency bound). The faults were of
+rate alone, and the lane was changed for all four (run r49). The lane rate
+check (``make rate-1250``) measures every case below and fails B0's RTL, which
+takes up to 3.00 cycles per output beat.
 
 .. list-table::
    :header-rows: 1
@@ -192,25 +193,25 @@ none is in the layout of run r47.
    * - row
      - failing case
      - severity
-     - fix, or reason for none
-     - test or run
+     - fix
+     - covered by
    * - R1
-     - 600 back-to-back TL 40 datagrams with DF set, both keys cached, and one to five cycles of ``out_tready`` low, or one TTL 1 datagram (code 5), at datagram 100. The lane drops from 1.00 to 2.00 cycles per output beat for the rest of the stream: the descriptors behind the stall go through the header store, which gives one every two cycles and never drains while input comes at one a cycle.
+     - 600 back-to-back TL 40 datagrams with DF set, both keys cached, and one to five cycles of ``out_tready`` low, or one TTL 1 datagram (code 5), at datagram 100. The lane dropped from 1.00 to 2.00 cycles per output beat for the rest of the stream: the descriptors behind the stall went through the header store, which gave one every two cycles and never drained while input came at one a cycle.
      - high
-     - Open. Read the next stored record while the current descriptor pops, and do not store a datagram that is next behind a head popping now (1.04 over the disturbed 100 beats, then 1.00, in simulation).
-     - None in the locked testbench, whose rate run starts from an empty lane; shown by a directed run in review.
+     - The records read the next stored record in the cycle that the presented one pops, and do not store a datagram that is next behind a popping head.
+     - Lane rate check, the two recovery runs: 1.00 in every window of 100 output beats after the disturbed one (1.03 in that window).
    * - R2
      - One-beat datagrams with code 5 or code 2 alternating with translated TL 40 datagrams: 1.74 cycles per output beat (B0 2.99). Same cause as R1.
      - medium
-     - Open, with R1's fix (1.00 in simulation).
-     - As R1.
+     - R1's fix.
+     - Lane rate check, patterns with TTL 1 and IHL 6: 1.000.
    * - R3
-     - The prefetch takes a one-beat datagram of up to 44 bytes as one output window, whatever its fragment header and code. TL 37 to 44 with MF set leaves in two windows, and each second prefetch is dropped and read again (1.50 cycles per output beat, as B0). One-beat coded datagrams of 45 to 64 bytes (ICMP, TL 64) leave in one window but are not taken as short (1.99).
+     - The prefetch took a one-beat datagram of up to 44 bytes as one output window, whatever its fragment header and code. TL 37 to 44 with MF set left in two windows, and each second prefetch was dropped and read again (1.50 cycles per output beat, as B0). One-beat coded datagrams of 45 to 64 bytes (ICMP, TL 64) left in one window but were not taken as short (1.99).
      - medium
-     - Open. Decide the flag on output windows, computed by the header check and carried in the end record (1.00 in simulation with the flag chosen at issue).
-     - As R1.
+     - R4's fix removes the flag: the prefetch no longer depends on the size of the datagram ahead.
+     - Lane rate check, single sizes with MF set and TL 64 ICMP: 1.000.
    * - R4
-     - A one-beat datagram followed by a longer one costs a cycle: 40 then 64 or 100 bytes 1.33, 40, 40, 100 bytes 1.25, 40 then a cut 200 (MTU 120) 1.20. The continuation read of the longer datagram takes the one FIFO read port, and the free cycle before it cannot prefetch, since a second beat would find the one held first-beat register full.
+     - A one-beat datagram followed by a longer one cost a cycle: 40 then 64 or 100 bytes 1.33, 40, 40, 100 bytes 1.25, 40 then 200 bytes 1.20. The continuation read of the longer datagram took the one FIFO read port, and the free cycle before it could not prefetch, since a second beat would find the one held first-beat register full.
      - medium
-     - Open. Hold two prefetched first beats, as there are two descriptors, and serve the second window of a one-beat datagram from the window beat. Not tried.
-     - As R1.
+     - The preparation keeps two first beats, as it keeps two descriptors, and the cutter prefetches while at most one kept beat is unissued or in flight.
+     - Lane rate check, the mixes: 1.000 to 1.006.

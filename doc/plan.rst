@@ -416,18 +416,19 @@ one every 3.00 cycles, which is 3.00 cycles per output beat at ``TL`` 40 and
 128-byte datagram takes two beats in and three out (156 bytes), so line rate
 still holds at 375 Mpps.
 
-The 1.25 GHz speed grade's lane cache answers both keys of a datagram in one
-cycle, and its egress holds two descriptors and issues a datagram straight
-from its prefetched first beat, so a stream of back-to-back one-beat
-datagrams of one size leaves one a cycle (``small_cycles_per_beat`` 1.00, run
-r47). It still misses the requirement in four cases, which the design review
-lists with their figures: after one cycle of ``out_tready`` low or one
-datagram with a first-beat code in such a stream the lane stays at 2.00
-cycles per output beat while input keeps coming, translated datagrams
-alternating with coded ones take 1.74, a one-beat datagram of 37 to 44 bytes
-with a fragment header or of 45 to 64 bytes with a code takes 1.50 to 1.99,
-and a one-beat datagram followed by a longer one costs one cycle (1.20 to
-1.33).
+The 1.25 GHz speed grade's lane meets the requirement for small datagrams.
+Its cache answers both keys of a datagram in one cycle. Its egress holds two
+descriptors and two prefetched first beats, and issues a datagram straight
+from its first beat, so a one-beat datagram leaves in the cycle after the
+one ahead of it, whatever follows. Its records read the next stored header in
+the cycle that the presented one leaves, so descriptors that waited in the
+header store during a stall drain one a cycle. The testbench reads
+``small_cycles_per_beat`` 1.00, and the lane rate check (``make rate-1250``)
+reads 1.000 to 1.006 cycles per output beat on single sizes from 20 to 200
+bytes with and without a fragment header, on mixes of one-beat and longer
+datagrams, on datagrams with first-beat codes and on cut 1,400-byte
+datagrams, and 1.00 in every window of 100 output beats after a stall of
+``out_tready`` or a coded datagram (run r49).
 
 Four lanes make 2.4 lookups per cycle at line rate (0.60 per lane) against
 four bank reads per cycle.
