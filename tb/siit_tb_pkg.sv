@@ -137,6 +137,8 @@ package siit_tb_pkg;
     longint  departures[$];
     bit      measure = 1'b0;
     result   last_outcome;      // output of the last datagram completed
+    int      pause_after_first = 0;   // cycles without tvalid after each first beat
+    int      pause_left = 0;
   endclass
 
   // TESTBENCH
@@ -269,6 +271,7 @@ package siit_tb_pkg;
         item.epoch = epoch;
         item.uncontended = idle && state.gap_percent == 0 && state.ready_percent == 100 &&
                           !table_command_active;
+        state.pause_left = state.pause_after_first;
         state.expected.push_back(item);
         state.current_record = item;
 
@@ -311,6 +314,12 @@ package siit_tb_pkg;
         if (state.current == null && state.queue.size() != 0) begin
           state.current = state.queue.pop_front();
           state.beat = 0;
+        end
+        // A pause of the source after the first beat leaves the datagram uncontended
+        if (state.current != null && state.beat == 1 && state.pause_left != 0) begin
+          state.pause_left--;
+          vif.in_tvalid[lane] = 1'b0;
+          return;
         end
         if (state.current == null || (state.gap_percent != 0 && $urandom_range(99) < state.gap_percent)) begin
           vif.in_tvalid[lane] = 1'b0;
@@ -2552,6 +2561,44 @@ package siit_tb_pkg;
       cache_neighbours();
       cache_answers_together();
       small_datagram_rate();
+      paused_source_latency();
+      long_beat_counts();
+    endtask
+
+    // LATENCY WITH A PAUSED SOURCE
+    // The bound counts from the transfer of the first beat, whatever the source does after it.
+    // Each datagram is alone in the block, and its second beat follows the first after a pause
+    // of up to 40 cycles, with both keys fresh and then held in the lane's cache.
+    task automatic paused_source_latency();
+      int pauses[6] = '{0, 2, 4, 8, 16, 40};
+      foreach (pauses[i]) begin
+        bit [31:0] src = random_key();
+        bit [31:0] dst = random_key();
+        for (int again = 0; again < 2; again++) begin
+          wait_idle();
+          wait_cycles(20);
+          lanes[0].pause_after_first = pauses[i];
+          send(0, build(200, 8'd6, src, dst, 1'b1));
+          wait_idle();
+        end
+      end
+      lanes[0].pause_after_first = 0;
+    endtask
+
+    // BEAT COUNTS ONE PAST A MULTIPLE OF 256
+    // Datagrams of 257 and 513 beats, next to ones of 256 and 258, translated whole at a path
+    // MTU of 65,535, cut, and untranslated.
+    task automatic long_beat_counts();
+      int        totals[4] = '{16384, 16385, 16449, 32769};
+      bit [31:0] src = random_key();
+      bit [31:0] dst = random_key();
+      table_add(dst, random_addr6(), 16'd65535);
+      foreach (totals[i]) begin
+        send(0, build(totals[i], 8'd6, src, dst, 1'b1));
+        send(1, build(totals[i], 8'd17, src, dst, 1'b0));
+        send(2, build(totals[i], 8'd6, src, dst, 1'b1, 1'b0, 0, 1));
+        wait_idle();
+      end
     endtask
 
     // SMALL DATAGRAMS AT FULL RATE
