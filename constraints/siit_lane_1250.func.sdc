@@ -33,8 +33,8 @@ set outside [at_mean_arrival core_clk]
 # delay of 20 ps each way, from the mean clock arrival on both sides. Each driver's own check
 # holds its outputs 20 ps or more after its mean arrival (its minimum output delay of -20), and
 # the receiver repairs hold against that. The flat timing run checks each pair. The outputs
-# that face the top's own ports (in_tready and the egress) and out_tready keep a minimum of 0,
-# as those ports do, and the ingress pins take -30 ps, below.
+# that face the top's own ports (in_tready and the egress) keep a minimum of 0, as those ports
+# do, and the ingress pins and out_tready take less, below.
 set partition_hold 20
 
 # The ingress pins face the top's input ports, which are timed from the top's mean arrival with
@@ -43,12 +43,16 @@ set partition_hold 20
 # 2,902 delay cells at the top on top of the lane's own). The ingress pins take a minimum of
 # -30 ps, so that hold is paid here, beside the registers, and not again at the top.
 #
-# out_tready keeps 0 in this build. It reaches the output stage's flags (east_flags, skid_flags)
-# on a short branch and on a long one that has 13 to 22 ps of setup left at the slow corner, and
-# at -30 ps those flags read up to 24.7 ps short of hold with no pin on the short branch able to
-# take a delay (run r47). The top's hold repair on out<n>_tready, which already puts about
-# 100 ps there, covers the rest, and the flat run checks the pair.
+# out_tready takes -15 ps. It reaches the output stage's clock gates, whose enables bind its
+# setup (20 to 30 ps left at the slow corner), and the stage's flags, which bind its hold: the
+# lane alone read +5 ps there with a minimum of 0, and the top, whose clock path to the
+# partition adds derates that the lane does not see, was left 1 to 6 ps between the two and
+# missed hold by 5.4 ps on out0_tready (run r50, first top). At -15 ps the lane delays the
+# flags' branch beside its registers, which now sit at the pin with 43 ps or more of setup, and
+# leaves the clock gates' branch as it is. (With the flags spread along a long branch, -30 ps
+# had left them 24.7 ps short, run r47.)
 set top_port_hold 30
+set out_tready_hold 15
 
 # INGRESS, WEST
 set_input_delay {*}$outside -max 500 [get_ports {in_tdata in_tkeep in_tlast in_tvalid}]
@@ -60,7 +64,7 @@ set_output_delay {*}$outside -min 0 [get_ports in_tready]
 set_output_delay {*}$outside -max 455 [get_ports {out_tdata out_tkeep out_tlast out_tvalid out_exc_valid out_exc_code}]
 set_output_delay {*}$outside -min 0 [get_ports {out_tdata out_tkeep out_tlast out_tvalid out_exc_valid out_exc_code}]
 set_input_delay {*}$outside -max 500 [get_ports out_tready]
-set_input_delay {*}$outside -min 0 [get_ports out_tready]
+set_input_delay {*}$outside -min -$out_tready_hold [get_ports out_tready]
 
 # LOOKUP, MAP-FACING
 set_output_delay {*}$outside -max 600 [get_ports {lkq_valid lkq_key lkq_tag}]
