@@ -2,9 +2,11 @@
 
 # HOLD ECO ON SIGN-OFF'S EXTRACTION
 # As for the lane. scan_en is timed in shift alone, where no earlier stage sees it, and the
-# routed 1.125 GHz top read -2.1 ps of hold from it to a counter flop.
+# routed 1.125 GHz top read -2.1 ps of hold from it to a counter flop. A chain counts 5 ps a
+# BUFx2 at the fast corner: at the end of scan_en's HB1 branch to u_regs.tbl_addr[95] one BUFx2,
+# counted at 8 ps, took the end from -3.4 ps only to -1.3 ps in sign-off (run r50, second top).
 set eco_hold_cell BUFx2_ASAP7_75t_L
-set eco_hold_cell_ps 8
+set eco_hold_cell_ps 5
 set eco_hold_cell_slow_ps 14
 set eco_hold_margin 2.5
 set eco_setup_guard 30
