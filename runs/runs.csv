@@ -116,3 +116,9 @@ r48,2026-12-25,3768867,siit_b0,whole sign-off run (OPEN: scan_en hold in shift; 
 r49,2026-12-25,fde4471,siit_lane_1250,whole sign-off run (PASS; recorded),1.4,0,3.8,,0,9284.6,54021,small-datagrams-and-scan-enable.rst
 r49,2026-12-26,fde4471,siit_map_1250,whole sign-off run (PASS; recorded),7.1,0,3.8,,0,4112.3,25146,small-datagrams-and-scan-enable.rst
 r49,2026-12-26,fde4471,siit_1250,whole sign-off run (PASS; recorded),14.3,0,1.5,,0,2388.1,19401,small-datagrams-and-scan-enable.rst
+r50,2026-12-26,ef4ff38,siit_lane_1250,sign-off timing of the first layout on the mended RTL (FAIL: setup on lkr_* and ingress ports; not kept),-25.7,,3.5,,,,53804,paused-source-and-long-datagrams.rst
+r50,2026-12-26,1acd6b4,siit_1250,sign-off timing of the top on the lane with port registers placed (FAIL: hold at out0_tready; not kept),0.2,,-5.4,,,,19410,paused-source-and-long-datagrams.rst
+r50,2026-12-26,e34fbcf,siit_1250,sign-off timing of the top on the lane with out_tready at -15 ps (FAIL: shift hold at u_regs.tbl_addr[95]; not kept),12.3,,-1.3,,,,19858,paused-source-and-long-datagrams.rst
+r50,2026-12-26,55786cb,siit_lane_1250,whole sign-off run (PASS; recorded),6.8,0,4.0,,0,9310.7,54082,paused-source-and-long-datagrams.rst
+r50,2026-12-26,55786cb,siit_map_1250,whole sign-off run (PASS; recorded),7.1,0,3.8,,0,4112.3,25146,paused-source-and-long-datagrams.rst
+r50,2026-12-26,55786cb,siit_1250,whole sign-off run (PASS; recorded),12.3,0,1.3,,0,2417.1,19998,paused-source-and-long-datagrams.rst

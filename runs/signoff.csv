@@ -18,19 +18,19 @@ siit,wire_length_um,523846
 siit_1250,bench_lane_mpps,415.74
 siit_1250,bench_latency_cycles,15
 siit_1250,bench_small_cycles_per_beat,1
-siit_1250,cell_area_um2,2388.12
+siit_1250,cell_area_um2,2417.1
 siit_1250,core_area_um2,165977
 siit_1250,die_area_um2,165977
 siit_1250,excepted_endpoints,714
 siit_1250,exceptions,14
-siit_1250,hold_slack_ns,0.001482
+siit_1250,hold_slack_ns,0.001336
 siit_1250,max_delays_ns,11.5
 siit_1250,period_ns,0.8
-siit_1250,power_mw,432.982
-siit_1250,setup_slack_ns,0.014333
+siit_1250,power_mw,433.217
+siit_1250,setup_slack_ns,0.012271
 siit_1250,synth_cells,8000
 siit_1250,timed_endpoints,26785
-siit_1250,wire_length_um,508560
+siit_1250,wire_length_um,514643
 siit_b0,bench_lane_mpps,374.16
 siit_b0,bench_latency_cycles,15
 siit_b0,bench_small_cycles_per_beat,3
@@ -65,18 +65,18 @@ siit_lane,wire_length_um,774989
 siit_lane_1250,bench_lane_mpps,415.74
 siit_lane_1250,bench_latency_cycles,15
 siit_lane_1250,bench_small_cycles_per_beat,1
-siit_lane_1250,cell_area_um2,9284.6
+siit_lane_1250,cell_area_um2,9310.72
 siit_lane_1250,core_area_um2,27758
 siit_lane_1250,die_area_um2,28138.2
 siit_lane_1250,excepted_endpoints,0
 siit_lane_1250,exceptions,1
-siit_lane_1250,hold_slack_ns,0.00383
+siit_lane_1250,hold_slack_ns,0.004021
 siit_lane_1250,period_ns,0.8
-siit_lane_1250,power_mw,89.8861
-siit_lane_1250,setup_slack_ns,0.00141
-siit_lane_1250,synth_cells,39808
+siit_lane_1250,power_mw,89.8293
+siit_lane_1250,setup_slack_ns,0.006791
+siit_lane_1250,synth_cells,39837
 siit_lane_1250,timed_endpoints,65425
-siit_lane_1250,wire_length_um,823473
+siit_lane_1250,wire_length_um,810569
 siit_lane_b0,bench_lane_mpps,374.16
 siit_lane_b0,bench_latency_cycles,15
 siit_lane_b0,bench_small_cycles_per_beat,3
