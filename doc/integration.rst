@@ -260,10 +260,10 @@ netlists, parasitics and timing views replace B0's as a whole.
 
 - Clocks. ``core_clk`` at 800 ps in ``func``; ``apb_pclk`` at 10 ns; both at 10 ns in ``shift``. The uncertainty (27 ps setup, 8 ps hold) and the 5% derates are those of B0.
 - Budgets. The stream and APB budgets of the table above hold in absolute terms: 400 ps in and 355 ps out on the stream ports (50% and 44% of 800 ps), 5 ns on APB. The scan ports carry no function with ``scan_en`` low, and the grade binds them in ``shift`` alone (5 ns); in ``func`` their constraints give them a nominal 50 ps outside. The resets' paths to their synchronizers are bounded to 700 ps inside the block.
-- Small datagrams. A lane of the grade moves one output beat per cycle on back-to-back datagrams of any size and mix, so it carries up to 1,250 Mpps of 40-byte datagrams at 800 ps. A stall of ``out_tready`` costs only its own cycles, and a datagram with a code none (the specification, section Throughput; lane rate check, run r49). A0 and B0 take three cycles for each datagram of one or two output beats.
-- Lane pin ``out_tready``. Its minimum delay in the grade lane's constraints is 0 (-30 ps in A0 and B0), because the lane's output stage cannot take its hold there. The top's hold repair on ``out<n>_tready`` covers it, and flat timing checks the pair.
-- Cycle counts. Every other cycle count is B0's: the latency bound of 16 cycles (15 measured on the workload, 12.0 ns at 1.25 GHz), the table clear of 256 cycles after a core reset (204.8 ns), and ``in<n>_tready`` falling within five ``core_clk`` edges of the fall of ``core_rst_n``. Line rate from 128-byte datagrams rises with the clock: 415.74 Mpps on the slowest lane of the workload, against 374.16 Mpps at 1.125 GHz.
-- Power and supply. 433.0 mW on the workload at TT and 800 ps, against 390.4 mW for B0 at 889 ps; static drop at most 0.614% at the same bumps (the top's whole sign-off run r49; 431.3 mW and 0.674% on the top of release 1.1.1, run r40).
+- Small datagrams. A lane of the grade moves one output beat per cycle on back-to-back datagrams of any size and mix, so it carries up to 1,250 Mpps of 40-byte datagrams at 800 ps. A stall of ``out_tready`` costs only its own cycles, and a datagram with a first-beat code (``TTL`` 1, an IPv4 option, ICMP) costs no cycle beyond its own output beats (the specification, section Throughput; lane rate check, run r50). A0 and B0 take three cycles for each datagram of one or two output beats.
+- Lane pin ``out_tready``. Its minimum delay in the grade lane's constraints is -15 ps (-30 ps in A0 and B0): its setup is bound by the output stage's clock gates and its hold by the stage's flags, and the lane delays only the flags' branch. The top's hold repair on ``out<n>_tready`` covers the rest, and flat timing checks the pair.
+- Cycle counts. Every other cycle count is B0's: the latency bound of 16 cycles (15 measured on the workload, and in the steady run with the source pausing up to 40 cycles after a datagram's first beat; 12.0 ns at 1.25 GHz), the table clear of 256 cycles after a core reset (204.8 ns), and ``in<n>_tready`` falling within five ``core_clk`` edges of the fall of ``core_rst_n``. Line rate from 128-byte datagrams rises with the clock: 415.74 Mpps on the slowest lane of the workload, against 374.16 Mpps at 1.125 GHz.
+- Power and supply. 433.2 mW on the workload at TT and 800 ps, against 390.4 mW for B0 at 889 ps; static drop at most 0.729% at the same bumps (the top's whole sign-off run r50; 431.3 mW and 0.674% on the top of release 1.1.1, run r40).
 - Resets at the top (release 1.1.1). The reset pins ``core_rst_n`` and ``apb_presetn`` enter through an LVT BUFx4 port buffer, as ``in<n>_tready`` leaves through one. In release 1.1 their port buffer was a delay cell, and flat timing of the grade (top and partitions timed as one, the port budgets counted from the mean clock arrival of all registers) read -1.2 ps of setup at SS on ``core_rst_n`` into the APB side's reset synchronizer: a chip that integrates release 1.1's grade top inherits that path. On release 1.1.1's top flat timing passes in both modes at both corners: setup +11.7 ps (on ``in1_tdata`` into lane 1), hold +5.3 ps at FF, the reset path +39.4 ps (run r39). The pins, their budgets and the partitions are unchanged; the top has 19,962 placed cells (20,645 in release 1.1).
 - Registers. ``ID`` reads 0x53494954, as in A0 and B0, and no register tells the grade apart: the chip must record which it placed.
 - Hand-off. ``make handoff`` writes the grade's views to ``build/handoff/1250/LEVEL/``, with the same files as for A0 and B0. Its ``func`` constraints are the grade's own.

@@ -397,6 +397,10 @@ The lookup buses of the outer lanes get repeaters only and no pipeline flops,
 because the hop is about 100 um (about 50 ps on M7). The header store is
 bypassed for the datagram that is next out, so it adds nothing here.
 
+No step waits for a datagram's second beat, so a source that pauses after the
+first beat does not delay the first output beat; the testbench's steady run
+measures pauses of up to 40 cycles, with fresh and cached keys.
+
 Throughput
 ----------
 
@@ -519,7 +523,10 @@ top's own ports (``out_*``, ``in_tready``, scan) keep a minimum of 0, as those
 ports do, so their hold is paid inside the partition and nowhere else. The
 lane's ``in_*`` inputs and ``out_tready`` face the top's ports too, but take a
 minimum of -30 ps in ``func``, so that their hold is repaired inside the lane
-and not again at the top. In ``shift`` they keep a minimum of 0.
+and not again at the top. In ``shift`` they keep a minimum of 0. The
+1.25 GHz speed grade's lane gives ``out_tready`` -15 ps: the output stage's
+clock gates, whose enables it drives, leave it 20 to 30 ps of setup, and only
+the branch to the stage's flags takes the delay.
 
 The reset register for each partition stands beside its ``rst_n`` pin in the
 top, so the 300 ps leave the rest of the cycle for the reset's fan-out inside
